@@ -7,9 +7,9 @@ Arda-DPIN Ports and Registers
 
 The ports of ``dpin_adapter`` are listed below by interface and edge.
 
-======================= ===== ====== ============ ==========================================================
+======================= ===== ====== ============ =============================================================
 Port                    Dir   Width  Clock        Meaning
-======================= ===== ====== ============ ==========================================================
+======================= ===== ====== ============ =============================================================
 ``core_clk``            in    1      clock        core clock, south edge
 ``core_rst_n``          in    1      async        core reset, asserted low
 ``scan_clk``            in    1      clock        scan shift clock, south edge
@@ -48,7 +48,7 @@ Port                    Dir   Width  Clock        Meaning
 ``cfg_phase``           out   1      core         high in the core cycle that ends on a ``cfg_clk`` rising edge
 ``status_irq``          out   1      core         any enabled sticky flag is set
 ``status_link_up``      out   1      core         all four lanes are in block lock
-======================= ===== ====== ============ ==========================================================
+======================= ===== ====== ============ =============================================================
 
 The PHY ports are on the west edge, the transport ports and ``pkt_ready``
 on the east edge, the AXI ports, ``cfg_rst_n`` and the status ports on the
@@ -107,31 +107,34 @@ The port is an AXI4-Lite slave on ``cfg_clk``. Its rules are listed below.
 ============
 
 The register map is given below. Bits not named read 0 and ignore writes.
-Fields of a stream that ``NUM_STREAMS`` leaves out read 0, and a write that
-names such a stream is refused with SLVERR.
+Fields of a stream that ``NUM_STREAMS`` leaves out read 0. A write to the
+HOP, LEN or counter address of such a stream, or to a SHADOW entry that
+names it, is refused with SLVERR, and its STREAM_EN bit ignores writes.
+Any copy into the active bank, by ACT or by LOAD, clears both SWAP_ARMED and
+LOAD_PENDING and sets SWAP_DONE.
 
-=============== ======= ======= ==============================================================
-Address         Name    Access  Fields
-=============== ======= ======= ==============================================================
-``0x000``       ID      RO      ``32'h4450_0100``
-``0x004``       PARAMS  RO      [2:0] ``NUM_STREAMS``
-``0x008``       CTRL    RW      [3:0] STREAM_EN, [8] INGRESS_ON (reset 1)
-``0x00C``       STATUS  RO      [3:0] STOPPED, [7:4] LANE_LOCK, [8] LINK_UP, [9] MTP_LOCK,
-                                [10] SWAP_ARMED, [11] LOAD_PENDING
-``0x010``       SWAP    WO      [0] ARM, [1] DISARM, [2] LOAD; reads 0
-``0x014``       IRQ     W1C     sticky flags: [0] LOCK_LOSS, [1] FIFO_DROP, [2] FRAMING,
-                                [3] SWAP_DONE, [7:4] OVERFLOW, [11:8] STOP_DONE
-``0x018``       IRQ_EN  RW      the same bits as IRQ, reset 0
-``0x020``       CNT_LOCK RW0    [15:0] lock-loss count
-``0x024``       CNT_DROP RW0    [15:0] FIFO-drop count
-``0x028``       CNT_FRAME RW0   [15:0] framing-error count
-``0x040+8s``    HOP[s]  RW      [10:0] HopID, reset 0
-``0x044+8s``    LEN[s]  RW      [8:0] payload length in bytes, reset 252
-``0x060+4s``    CNT_OVF[s] RW0  [15:0] MTPs dropped by stream s
-``0x070+4s``    CNT_PKT[s] RW0  [15:0] packets sent by stream s
-``0x100+4i``    SHADOW[i] RW    [2] VALID, [1:0] STREAM, reset 0 (i = 0 to 63)
-``0x200+4i``    ACTIVE[i] RO    [2] VALID, [1:0] STREAM (i = 0 to 63)
-=============== ======= ======= ==============================================================
+============ ========== ====== ==========================================================
+Address      Name       Access Fields
+============ ========== ====== ==========================================================
+``0x000``    ID         RO     ``32'h4450_0100``
+``0x004``    PARAMS     RO     [2:0] ``NUM_STREAMS``
+``0x008``    CTRL       RW     [3:0] STREAM_EN, [8] INGRESS_ON (reset 1)
+``0x00C``    STATUS     RO     [3:0] STOPPED, [7:4] LANE_LOCK, [8] LINK_UP, [9] MTP_LOCK,
+                               [10] SWAP_ARMED, [11] LOAD_PENDING
+``0x010``    SWAP       WO     [0] ARM, [1] DISARM, [2] LOAD; reads 0
+``0x014``    IRQ        W1C    sticky flags: [0] LOCK_LOSS, [1] FIFO_DROP, [2] FRAMING,
+                               [3] SWAP_DONE, [7:4] OVERFLOW, [11:8] STOP_DONE
+``0x018``    IRQ_EN     RW     the same bits as IRQ, reset 0
+``0x020``    CNT_LOCK   RW0    [15:0] lock-loss count
+``0x024``    CNT_DROP   RW0    [15:0] FIFO-drop count
+``0x028``    CNT_FRAME  RW0    [15:0] framing-error count
+``0x040+8s`` HOP[s]     RW     [10:0] HopID, reset 0
+``0x044+8s`` LEN[s]     RW     [8:0] payload length in bytes, reset 252
+``0x060+4s`` CNT_OVF[s] RW0    [15:0] MTPs dropped by stream s
+``0x070+4s`` CNT_PKT[s] RW0    [15:0] packets of stream s written to the packet buffer
+``0x100+4i`` SHADOW[i]  RW     [2] VALID, [1:0] STREAM, reset 0 (i = 0 to 63)
+``0x200+4i`` ACTIVE[i]  RO     [2] VALID, [1:0] STREAM (i = 0 to 63)
+============ ========== ====== ==========================================================
 
 RW0 marks a counter. Counters saturate at ``16'hFFFF``, and any write clears
 them. A write to LEN with a value that is not a multiple of 4 from 4 to 256
@@ -151,18 +154,17 @@ and a write to it reaches it in the core cycle that ends on the next
 Where two requests meet on one register or resource, the outcome is fixed
 as follows.
 
-=============================================== ===================================================
-Requests in the same core cycle                 Outcome
-=============================================== ===================================================
-counter event and a write to the counter        the counter clears and the event is lost
-sticky flag event and a W1C of that bit          the flag stays set
-ARM together with DISARM in one write           DISARM wins and nothing is armed
-LOAD together with ARM in one write             both are recorded, and the next header loads
-ARM while a swap is armed                       no change
-DISARM in the cycle of the swap                 the swap takes effect and the arm is clear
-an MTP header with ACT while armed and a load    one copy is made and both clear
-pending
-SHADOW write accepted while the swap occurs     refused with SLVERR, since the arm was set
-stream enable set during a drain                acted on when the drain ends
-two streams eligible in the packetizer          round-robin from the stream after the last served
-=============================================== ===================================================
+===================================================== =================================================
+Requests in the same core cycle                       Outcome
+===================================================== =================================================
+counter event and a write to the counter              the counter clears and the event is lost
+sticky flag event and a W1C of that bit               the flag stays set
+ARM together with DISARM in one write                 DISARM wins and nothing is armed
+LOAD together with ARM in one write                   both are recorded, and the next header loads
+ARM while a swap is armed                             no change
+DISARM in the cycle of the swap                       the swap takes effect and the arm is clear
+an MTP header with ACT while armed and a load pending one copy is made and both clear
+SHADOW write accepted while the swap occurs           refused with SLVERR, since the arm was set
+stream enable set during a drain                      acted on when the drain ends
+two streams eligible in the packetizer                round-robin from the stream after the last served
+===================================================== =================================================

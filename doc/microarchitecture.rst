@@ -15,15 +15,15 @@ as ``work_hop_id[11*s+10:11*s]``).
 Every register outside the reset synchronizers has a synchronous reset
 taken from ``clock_reset``. The reset inputs of the units are listed below.
 
-=================== ========== ==================================================
-Signal              Clock      Meaning
-=================== ========== ==================================================
-``rx_reset``        ``rx_clk`` synchronous reset of the ``rx_clk`` domain
-``core_reset``      core       synchronous reset of the ``core_clk`` domain
-``cfg_reset``       ``cfg_clk`` synchronous reset of the ``cfg_clk`` domain
-``core_port_open``  core       port enable of section 7.3 of the datasheet
-``cfg_port_open``   ``cfg_clk`` port enable of the AXI port
-=================== ========== ==================================================
+================== =========== ============================================
+Signal             Clock       Meaning
+================== =========== ============================================
+``rx_reset``       ``rx_clk``  synchronous reset of the ``rx_clk`` domain
+``core_reset``     core        synchronous reset of the ``core_clk`` domain
+``cfg_reset``      ``cfg_clk`` synchronous reset of the ``cfg_clk`` domain
+``core_port_open`` core        port enable of section 7.3 of the datasheet
+``cfg_port_open``  ``cfg_clk`` port enable of the AXI port
+================== =========== ============================================
 
 2. Clocks
 =========
@@ -31,9 +31,9 @@ Signal              Clock      Meaning
 ``clock_reset`` delivers the clocks below. The gated clocks come from ICG
 cells behind the ``clock_gate`` wrapper.
 
-=========================== ===================================================
+=========================== =====================================================
 Clock net                   Loads
-=========================== ===================================================
+=========================== =====================================================
 ``rx_clk_root``             lane front ends, FIFO write side and write clocks
 ``core_clk_ingress``        FIFO read side and read clocks, slot mapper, crossbar
                             stage 1, stream control, core registers of the
@@ -43,7 +43,7 @@ Clock net                   Loads
 ``core_clk_egress``         packetizer, packet buffer (both macro clocks),
                             transport port
 ``cfg_clk_root``            AXI slave, configuration registers, shadow bank
-=========================== ===================================================
+=========================== =====================================================
 
 3. Lane front end to FIFO
 =========================
@@ -100,9 +100,9 @@ Signal              Width Meaning
 5.2 Stream and swap signals
 ---------------------------
 
-=================== ===== ========= =================================================
+=================== ===== ========= ===================================================
 Signal              Width Direction Meaning
-=================== ===== ========= =================================================
+=================== ===== ========= ===================================================
 ``stream_run``      N     in        stream_control asks the mapper to steer stream s
 ``stream_steering`` N     out       the mapper steers stream s (set at an MTP header
                                     after ``stream_run`` rises, cleared at the next MTP
@@ -120,7 +120,7 @@ Signal              Width Direction Meaning
 ``mtp_locked``      1     out       the mapper is in MTP lock
 ``framing_event``   1     out       pulse: an MTP header code was missing
 ``overflow_event``  N     out       pulse: stream s dropped an MTP
-=================== ===== ========= =================================================
+=================== ===== ========= ===================================================
 
 6. Crossbar and accumulator
 ===========================
@@ -156,9 +156,9 @@ Signal              Width Meaning
 
 These signals pass between the egress units and ``stream_control``.
 
-=================== ===== ========= =================================================
+=================== ===== ========= =====================================================
 Signal              Width Direction Meaning
-=================== ===== ========= =================================================
+=================== ===== ========= =====================================================
 ``work_hop_id``     11N   in        working HopID of each stream
 ``work_length``     9N    in        working payload length in bytes (4 to 256)
 ``stream_draining`` N     in        stream s may send a last short packet
@@ -166,7 +166,7 @@ Signal              Width Direction Meaning
                                     progress are all empty
 ``packet_event``    N     out       pulse: a packet of stream s entered the packet buffer
 ``egress_busy``     1     out       the packet buffer or the transport port holds a beat
-=================== ===== ========= =================================================
+=================== ===== ========= =====================================================
 
 8. Stream control
 =================

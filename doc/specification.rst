@@ -28,28 +28,28 @@ value. Section 11 records the value chosen after the first synthesis.
 
 The two levels are listed below.
 
-============== ===================================================================
-Level          Contents
-============== ===================================================================
+================ =================================================================
+Level            Contents
+================ =================================================================
 ``dpin_adapter`` The hardened block and hand-off unit
-``dpin_pair``  Two copies, ``u_adapter0`` (north, R0) and ``u_adapter1`` (south,
-               MX), one transport register slice per copy, the ``cfg_phase``
-               registers and the top's reset synchronizer
-============== ===================================================================
+``dpin_pair``    Two copies, ``u_adapter0`` (north, R0) and ``u_adapter1`` (south,
+                 MX), one transport register slice per copy, the ``cfg_phase``
+                 registers and the top's reset synchronizer
+================ =================================================================
 
 2.2 Clocks
 ----------
 
 The block has four clocks.
 
-============= ================ ============================================ ======
-Clock         Frequency        Source                                       Mode
-============= ================ ============================================ ======
-``core_clk``  1.06 GHz (943 ps) router PLL, pin at the middle of the south edge ``func``
-``cfg_clk``   530 MHz (1886 ps) divide-by-2 of ``core_clk`` inside the block ``func``
-``rx_clk``    303 MHz (3300 ps) PHY, pin at the middle of the west edge      ``func``
-``scan_clk``  100 MHz (10 ns)  tester, pin on the south edge                ``shift``
-============= ================ ============================================ ======
+============ ================= =============================================== =========
+Clock        Frequency         Source                                          Mode
+============ ================= =============================================== =========
+``core_clk`` 1.06 GHz (943 ps) router PLL, pin at the middle of the south edge ``func``
+``cfg_clk``  530 MHz (1886 ps) divide-by-2 of ``core_clk`` inside the block    ``func``
+``rx_clk``   303 MHz (3300 ps) PHY, pin at the middle of the west edge         ``func``
+``scan_clk`` 100 MHz (10 ns)   tester, pin on the south edge                   ``shift``
+============ ================= =============================================== =========
 
 ``rx_clk`` runs at 303 MHz at UHBR20 and at 204.5 or 151.5 MHz at the lower
 rates. It is asynchronous to ``core_clk``. ``cfg_clk`` is synchronous to
@@ -105,8 +105,8 @@ Each lane front end holds a block-lock state. A lane out of lock enters lock
 after 64 consecutive valid sync headers. A lane in lock counts invalid
 headers in consecutive windows of 64 half blocks and leaves lock when a
 window reaches 16 invalid headers. Any invalid header while out of lock
-restarts the count of 64. Leaving lock increments the lock-loss counter once
-for each lane that leaves. A lane's lock is cleared by ``rx_rst_n``.
+restarts the count of 64. The lock-loss counter increments once for each
+cycle in which one or more lanes leave lock. A lane's lock is cleared by ``rx_rst_n``.
 
 3.3 Scrambler
 -------------
@@ -121,14 +121,14 @@ block advances the register by 64 steps.
 
 The lane seeds are given below.
 
-====== ============
-Lane   Seed
-====== ============
-0      ``23'h1DBFBC``
-1      ``23'h0607BB``
-2      ``23'h1EC760``
-3      ``23'h18C0DB``
-====== ============
+==== ==============
+Lane Seed
+==== ==============
+0    ``23'h1DBFBC``
+1    ``23'h0607BB``
+2    ``23'h1EC760``
+3    ``23'h18C0DB``
+==== ==============
 
 The register is loaded with its lane's seed by a scrambler reset half block,
 by ``rx_rst_n`` and when the lane leaves lock. Control half blocks neither
@@ -184,15 +184,15 @@ in block lock, after synchronization to ``core_clk``.
 Each packet is a 32-bit header followed by the payload. The header fields
 are given below, with bit 31 sent first.
 
-========== ======= ==============================================================
-Bits       Field   Value
-========== ======= ==============================================================
-31 to 28   PDF     bit 28 is the discontinuity flag (section 5.4), bits 31 to 29 are 0
-27         SuppID  0
-26 to 16   HopID   the stream's working HopID
-15 to 8    Length  payload bytes, with 0 meaning 256
-7 to 0     HEC     CRC-8 of bits 31 to 8
-========== ======= ==============================================================
+======== ====== ===================================================================
+Bits     Field  Value
+======== ====== ===================================================================
+31 to 28 PDF    bit 28 is the discontinuity flag (section 5.4), bits 31 to 29 are 0
+27       SuppID 0
+26 to 16 HopID  the stream's working HopID
+15 to 8  Length payload bytes, with 0 meaning 256
+7 to 0   HEC    CRC-8 of bits 31 to 8
+======== ====== ===================================================================
 
 The layout follows the project's reading of the Universal Serial Bus 4
 (USB4) Specification, chapter on the transport layer packet format. The HEC
@@ -217,28 +217,28 @@ The data path runs west to east through the units below. Every SRAM, clock
 gate, clock multiplexer and synchronizer sits behind a wrapper. Every SRAM
 write mask is tied high, since whole words are always written.
 
-======================= =================== =======================================================
-Unit                    Clock               Function
-======================= =================== =======================================================
-``lane_frontend`` (x4)  ``rx_clk``          input register, sync header check, block lock, descrambler
-``rx_fifo``             ``rx_clk``, ingress four ``fakeregfile_64x64`` (one per lane, 256-bit words),
+====================== ==================== ==========================================================
+Unit                   Clock                Function
+====================== ==================== ==========================================================
+``lane_frontend`` (x4) ``rx_clk``           input register, sync header check, block lock, descrambler
+``rx_fifo``            ``rx_clk``, ingress  four ``fakeregfile_64x64`` (one per lane, 256-bit words),
                                             Gray pointers, flush handshake, drop on full
-``slot_mapper``         ingress             half-word split, MTP lock, allocation lookup, per-stream
+``slot_mapper``        ingress              half-word split, MTP lock, allocation lookup, per-stream
                                             slot masks, room check, active bank and swap
-``slot_crossbar``       ingress, stream     stage 1 ranks each stream's slots at the ingress east
+``slot_crossbar``      ingress, stream      stage 1 ranks each stream's slots at the ingress east
                                             edge; stage 2 (one slice per stream) rotates them to
                                             the accumulator position
-``stream_accumulator``  stream              32-byte circular accumulator, writes 16-byte lines
-``stream_buffer``       stream              two ``fakeregfile_64x64`` as 64 lines of 16 bytes
-``packetizer``          egress              round-robin over streams, header, HEC, realignment
-``packet_buffer``       egress              four ``fakeregfile_128x64`` as 256 lines, descriptor FIFO
-``transport_port``      egress              output register and two-entry skid buffer
-``stream_control``      ingress             per-stream start, stop and drain state machines
-``axi_slave``           ``cfg_clk``         AXI4-Lite slave
-``register_file``       ``cfg_clk``, ingress configuration, shadow bank, counters, sticky flags
-``clock_reset``         all                 divider, root multiplexers, six regional gates with
+``stream_accumulator`` stream               32-byte circular accumulator, writes 16-byte lines
+``stream_buffer``      stream               two ``fakeregfile_64x64`` as 64 lines of 16 bytes
+``packetizer``         egress               round-robin over streams, header, HEC, realignment
+``packet_buffer``      egress               four ``fakeregfile_128x64`` as 256 lines, descriptor FIFO
+``transport_port``     egress               output register and two-entry skid buffer
+``stream_control``     ingress              per-stream start, stop and drain state machines
+``axi_slave``          ``cfg_clk``          AXI4-Lite slave
+``register_file``      ``cfg_clk``, ingress configuration, shadow bank, counters, sticky flags
+``clock_reset``        all                  divider, root multiplexers, six regional gates with
                                             their enable registers, reset synchronizers
-======================= =================== =======================================================
+====================== ==================== ==========================================================
 
 4.2 Rates
 ---------
@@ -265,17 +265,17 @@ macro samples the read address of a link word to the clock edge at which a
 slot's bytes are written into their stream's accumulator registers. The
 stages are listed below with the edge that ends each one.
 
-======= ====================================================== ===========
-Edge    Register loaded                                        Region
-======= ====================================================== ===========
-0       FIFO macro samples read address and enable             ingress
-1       read register holds the 256-bit word                   ingress
-2       first half (slots 0 to 3) with slot index and header flag ingress
-3       allocation entry of each of the four slots             ingress
-4       per-stream slot masks, after run, room and drop rules  ingress
-5       crossbar stage 1 (data, masks, ranks) at the ingress east edge ingress
-6       crossbar stage 2 writes the accumulator                stream
-======= ====================================================== ===========
+==== ============================================================== =======
+Edge Register loaded                                                Region
+==== ============================================================== =======
+0    FIFO macro samples read address and enable                     ingress
+1    read register holds the 256-bit word                           ingress
+2    first half (slots 0 to 3) with slot index and header flag      ingress
+3    allocation entry of each of the four slots                     ingress
+4    per-stream slot masks, after run, room and drop rules          ingress
+5    crossbar stage 1 (data, masks, ranks) at the ingress east edge ingress
+6    crossbar stage 2 writes the accumulator                        stream
+==== ============================================================== =======
 
 The second half of a word (slots 4 to 7) follows one cycle behind the
 first, so the worst slot position reaches its accumulator 7 cycles after the
@@ -429,17 +429,18 @@ a drain takes effect when the drain ends.
 The six regional gates are enabled as follows. Each enable is a ``core_clk``
 flip-flop beside its gate.
 
-=========== ===========================================================================
-Gate        Open while
-=========== ===========================================================================
-ingress     INGRESS_ON is set, any stream enable bit is set, any stream is not stopped, or ``core_rst_n`` is in effect
-stream s    stream s is not stopped, or ``core_rst_n`` is in effect
-egress      any stream is not stopped, the packet buffer or transport port holds a beat, or ``core_rst_n`` is in effect
-=========== ===========================================================================
+======== ===========================================================================================================
+Gate     Open while
+======== ===========================================================================================================
+ingress  INGRESS_ON is set, any stream enable bit is set, any stream is not stopped, or ``core_rst_n`` is in effect
+stream s stream s is not stopped, or ``core_rst_n`` is in effect
+egress   any stream is not stopped, the packet buffer or transport port holds a beat, or ``core_rst_n`` is in effect
+======== ===========================================================================================================
 
 ``cfg_rst_n`` and ``rx_rst_n`` do not open any gate. The counters and
 sticky flags are ingress registers. While the ingress gate is closed they
-hold their values and ignore clears.
+hold their values and ignore clears, and events from the ``rx_clk`` side
+that arrive meanwhile are counted at most once when the gate opens.
 
 7. Resets
 =========
@@ -456,9 +457,9 @@ that begins near a clock edge cannot leave a register half cleared while
 another domain samples it. A pulse shorter than a clock period is stretched
 by the first two flip-flops, which hold it until the clock releases them.
 
-A port-enable flip-flop in each domain is cleared asynchronously by the
-synchronizer and set one cycle after the domain's synchronous reset ends.
-It masks the domain's handshake outputs (section 7.3). All other registers
+The core and ``cfg_clk`` synchronizers also hold a port-enable flip-flop,
+which is cleared asynchronously by the reset input and set one cycle after
+the domain's synchronous reset ends. It masks the domain's handshake outputs (section 7.3). All other registers
 have synchronous resets, so that scan can replace them.
 
 7.2 Each reset alone
@@ -466,20 +467,20 @@ have synchronous resets, so that scan can replace them.
 
 The effect of each reset alone is given below.
 
-============== ======================================================== =====================================
-Reset          Effect                                                   Ports during reset
-============== ======================================================== =====================================
-``rx_rst_n``   front ends lose lock and reset their descramblers; the   ``rx_data`` and ``rx_valid`` ignored
+============== ========================================================= ===========================================
+Reset          Effect                                                    Ports during reset
+============== ========================================================= ===========================================
+``rx_rst_n``   front ends lose lock and reset their descramblers; the    ``rx_data`` and ``rx_valid`` ignored
                FIFO is flushed (section 7.4); the core side sees a
                link loss
 ``core_rst_n`` data path, active bank, stream states, working registers, ``pkt_valid`` low
                counters and sticky flags cleared; ``cfg_clk`` registers
                kept; the FIFO is flushed; all six gates open
-``cfg_rst_n``  ``cfg_clk`` registers to defaults, so every enable bit   every ``axi_*ready`` and ``axi_*valid`` low
+``cfg_rst_n``  ``cfg_clk`` registers to defaults, so every enable bit    every ``axi_*ready`` and ``axi_*valid`` low
                clears and running streams stop and drain with their
                working HopID and length; the shadow bank clears; the
                active bank is kept
-============== ======================================================== =====================================
+============== ========================================================= ===========================================
 
 The divider is reset only while both ``core_rst_n`` and ``cfg_rst_n`` are
 asserted, so either reset alone leaves ``cfg_clk`` running.
@@ -538,7 +539,7 @@ west-east spine at mid-height. The six regional gates sit at their regions'
 centroids on that spine. Each gate's enable flip-flop is placed beside the
 gate, and the enable flip-flops and the core reset synchronizer hang on short
 ungated branches balanced to the leaf latency. The divider sits on an early
-trunk tap near the centre, and ``cfg_clk`` is generated on a buffer after its
+trunk tap in the clock root region, and ``cfg_clk`` is generated on a buffer after its
 register. The divider is part of the clock network and is left out of the
 skew group.
 
@@ -610,8 +611,8 @@ runs along it to a point midway between the two pins.
 10. Test
 ========
 
-Scan replaces every flip-flop but those of the reset synchronizers and the
-divider with ``SDFHx*`` cells. Each copy has 16 chains (2 ``rx_clk``,
+Scan replaces every flip-flop but those of the reset synchronizers (their
+port-enable flip-flops included) and the divider with ``SDFHx*`` cells. Each copy has 16 chains (2 ``rx_clk``,
 2 ``cfg_clk`` and 12 ``core_clk``), each within one clock domain and one
 region and of at most 600 flip-flops, and the top's own registers form
 chains of their own. No chain ends on a synchronizer's first stage. The scan

@@ -1,0 +1,211 @@
+=====================================
+Arda-DPIN Architecture Review Record
+=====================================
+
+1. Review
+=========
+
+The architecture plan of the adapter was reviewed before design work began,
+by reviewers who had no part in writing it. A first review raised thirteen
+findings (DR-1 to DR-13) and a second review six further cases (R2-1 to
+R2-6). Each case below has a decision, and the decisions that set behaviour
+now stand in the datasheet or in Arda-DPIN Ports and Registers. Each
+decision names the testbench run or flow check that covers it. Testbench
+runs are named by their ``+test=`` argument.
+
+2. First review
+===============
+
+The findings of the first review and their decisions are listed below.
+
+===== ======== ======================================== ======================================== ===========================
+ID    Severity Case                                     Decision                                 Covered by
+===== ======== ======================================== ======================================== ===========================
+DR-1  high     Both FIFO pointers stand at 37 and       No reset clears a pointer. A reset       ``reset_rx`` and
+               ``rx_rst_n`` clears the write pointer    starts a flush, each side clears its own ``reset_core``, with
+               while the flush request is still         pointer inside it, and reads resume only one-cycle pulses and
+               crossing. The read side sees a non-empty after both acknowledgements return. A    ``rx_clk`` stopped during
+               FIFO and reads stale words out of MTP    one-cycle pulse is held until the flush  ``rx_rst_n``
+               phase. A short ``core_rst_n`` pulse, or  ends (datasheet 7.4).
+               an ``rx_clk`` that stops in reset, fails
+               the same way.
+
+DR-2  high     With ``pkt_ready`` low and 800 bytes     An enable bit is acted on only in the    ``streams``
+               held for stream 1, software clears and   stopped state. Setting it during a drain
+               sets its enable 500 ns apart. The        takes effect when the drain ends
+               4-cycle clear runs on live data, the     (datasheet 6.2).
+               bytes are lost uncounted, and a packet
+               goes out whose header length does not
+               match its bytes.
+
+DR-3  high     Stream 2 runs with HopID 9 and 600 bytes HopID and payload length are copied into ``reset_cfg``, checking
+               buffered when ``cfg_rst_n`` alone resets ``core_clk`` working registers when a    every drained packet and an
+               the HopID and both allocation banks. The stream starts, and the active bank is a  AXI access in the first
+               drained packets carry the default HopID, ``core_clk`` register. Only              cycle after the reset
+               and the active bank changes within an    ``core_rst_n`` clears them (datasheet
+               MTP.                                     6.1 and 7.2).
+
+DR-4  medium   A stream-buffer overflow is flagged for  Counters, sticky flags, the swap state   scoreboard count of every
+               one core cycle while ``cfg_phase`` is    and the active bank are ``core_clk``     counter in all runs, events
+               low. No ``cfg_clk`` flip-flop sees it,   registers read over timed paths. A       in ``errors``
+               so the count and the interrupt stay      ``cfg_clk`` command is taken in one core
+               unchanged. A missed clear of the swap    cycle only (datasheet 8.3).
+               arm swaps the old table in again at the
+               next ACT.
+
+DR-5  medium   Software arms a swap, no ACT arrives,    A shadow write is refused with SLVERR    ``swap``
+               and software rewrites the shadow bank.   while a swap is armed or a load is
+               An ACT after 20 of 64 writes makes a     pending. SWAP_ARMED is readable, and
+               half-written table active.               DISARM cancels the swap (datasheet 5.2).
+
+DR-6  high     With 252-byte payloads the packets of    The packetizer keeps each stream's       ``workload`` with eight or
+               one stream start at byte 0, 12, 8 and 4  payload offset and up to three carried   more packets per stream,
+               of a 16-byte line in turn. A fixed       words, and realigns every beat with a    alone and interleaved, and
+               4-byte shift loses or repeats 4 to 12    four-position word shifter (datasheet    the ``saturation`` output
+               bytes in three packets of four, and the  4.6).                                    rate
+               extra read drops the output below 16
+               bytes per cycle.
+
+DR-7  medium   The two halves of a word pass in         Latency is counted to the later half of  latency script, worst slot
+               consecutive cycles, so slots 4 to 7      the word, and one spare stage is kept    position of a word
+               reach the accumulator a cycle after      for the broadcast register (datasheet
+               slots 0 to 3. Two reserved wire stages   4.3 and section 4.1 below).
+               on top of that exceed the limit of 9
+               cycles.
+
+DR-8  high     The Liberty views of the copies show     AXI outputs change, and inputs are       AXI edge assertion against
+               ``cfg_clk`` registers as ``core_clk``    sampled, only at ``cfg_clk`` edges       ``cfg_phase`` in every run,
+               registers, so the top times the AXI      (ports and registers 4). At the top the  timing check of
+               ports against 943 ps. An output launched AXI ports carry a two-cycle setup        ``dpin_pair``
+               at about 400 ps of ``cfg_clk`` insertion multicycle on ``core_clk`` with its hold
+               has 160 ps left after the 755 ps output  companion and a written reason.
+               delay and 28 ps of uncertainty, and
+               fails by about 370 ps.
+
+DR-9  high     The enable flip-flops and the core reset These flip-flops hang on short ungated   insertion and skew script
+               synchronizer on a trunk tap at 150 ps,   branches balanced to the leaf latency,   after CTS, per region and
+               against leaves at 320 ps, give 170 ps of beside their gates, and the enable paths per domain
+               skew within ``core_clk``. The            keep over 500 ps of slack. The divider
+               synchronized reset then needs about 178  alone stays on an early tap as a clock
+               ps of hold padding at SS.                network element and is left out of the
+                                                        skew group (datasheet 8.1 and 8.2).
+
+DR-10 high     The top has no registers, so its port    Each copy's transport port passes a      timing and clocks checks of
+               budgets count from the clock port.       register slice of the top, and           ``dpin_pair``,
+               ``pkt_data`` then needs the top trunk,   ``cfg_phase`` passes one register and is ``ready_toggle``
+               320 ps of block insertion,               inverted (ports and registers 2). The
+               clock-to-output and two buffers, about   slice form was changed by R2-1 (section
+               470 ps with derate, against the 445 ps   4.2).
+               left by the 470 ps output delay and 28
+               ps of uncertainty.
+
+DR-11 medium   Sixteen macros with 78 driven inputs and The repair line is 9,000 cells and write first synthesis count, hold
+               about five hold buffers each need 6,240  masks are tied high. The stream pairs    buffers per macro in the
+               buffers, more than the 5,000 planned for stand in two rows on the north and south block's run records
+               tree, scan and repair together. Four     edges with 10 um pin channels, and the
+               stream slices in one south row leave a   mid-height band is left to crossbar
+               3.8 um pin channel per pair.             stage 2 and the accumulators (datasheet
+                                                        4.1 and 9).
+
+DR-12 medium   A corrupted length byte larger than the  Superseded by R2-2 (section 4.3).        ``errors``
+               stream's slots in that MTP lets fill
+               bytes pass as payload with no error.
+
+DR-13 medium   Scaling the PDK's one measured case      The IR drop is split into 0.8% for the   IR check of
+               (2.7% at 1.6 W/mm2 with bumps 50 um      block and 1.7% for the top, per rail.    ``dpin_adapter`` and
+               apart, one source point each) to this    Each bump feeds a source point on every  ``dpin_pair``
+               block's density gives at least 1.7% for  strap under it, and the pitch is set
+               the top with bumps at 40 um.             from the first IR run (datasheet 9 and
+                                                        section 4.4).
+===== ======== ======================================== ======================================== ===========================
+
+3. Second review
+================
+
+The cases of the second review and their decisions are listed below.
+
+===== ======== ======================================== ======================================== ===========================
+ID    Severity Case                                     Decision                                 Covered by
+===== ======== ======================================== ======================================== ===========================
+R2-1  high     With plain registers on the top's        The top's transport registers are        ``ready_toggle``,
+               transport ports the copy sees            two-entry valid/ready slices. Both       ``workload``
+               ``pkt_ready`` a cycle late. A beat is    levels follow ordinary valid/ready, and
+               lost or repeated whenever ``pkt_ready``  the top adds one cycle of latency (ports
+               falls unless both ends keep to a ready   and registers 2 and 3).
+               latency of two cycles, which ordinary
+               valid/ready does not.
+
+R2-2  high     A length byte in each stream's slots     The length byte is removed. Fill is      ``workload``,
+               takes payload room, so a stream holding  removed as whole control half blocks at  ``saturation`` reaching
+               all 63 data slots cannot carry 16 bytes  the lane front ends, and every byte of   16.0 bytes per cycle
+               per core cycle. A corrupted length byte  an allocated slot is payload (datasheet
+               can also pass fill as payload (DR-12).   3.4 and 3.5).
+
+R2-3  high     The domain resets come straight from     Each domain reset passes two more        ``reset_cfg``,
+               synchronizers that assert                ordinary flip-flops after its            ``reset_core`` and
+               asynchronously. A reset that begins near synchronizer, so assertion is            ``reset_rx`` with one-cycle
+               a clock edge can leave a domain's        synchronous as well as release. The      pulses, four-state reset
+               registers half cleared while another     synchronizer stretches a short pulse     simulation
+               domain samples them.                     until the clock releases it (datasheet
+                                                        7.1).
+
+R2-4  high     ``core_rst_n`` clears the active bank,   A LOAD command copies the shadow bank at ``swap``
+               and a swap waits for ACT. The source has the next MTP header with or without ACT
+               no reason to send ACT, so no stream      (datasheet 5.2).
+               receives slots again until the source
+               changes its allocation.
+
+R2-5  medium   A stream disabled while the link is down Link loss counts as an MTP boundary for  ``streams``, with a stop
+               waits for an MTP boundary that never     stopping. ``cfg_rst_n`` and ``rx_rst_n`` while the link is down
+               comes, so it neither drains nor stops.   open no gate, and ``core_rst_n`` opens
+               Which resets open the regional gates is  all six (datasheet 6.2 and 6.3).
+               not defined.
+
+R2-6  high     With ``core_rst_n`` and ``cfg_rst_n``    A port-enable flip-flop, cleared         ``reset_both``
+               both asserted the divider is held and    asynchronously, masks every AXI ready
+               ``cfg_clk`` stops, so the AXI registers  and valid until ``cfg_clk`` has clocked
+               never see their reset. Their ready and   the reset into the registers behind the
+               valid outputs keep stale values, and a   port (datasheet 7.3).
+               master can complete a handshake with a
+               port in reset.
+===== ======== ======================================== ======================================== ===========================
+
+4. Notes
+========
+
+4.1 Latency count (DR-7)
+------------------------
+
+The review counted 8 cycles from the read to the accumulator for slots 4 to
+7. The datasheet counts from the edge at which the FIFO macro samples the
+read address (edge 0) to the edge at which the later half is written into
+the accumulator (edge 7), which gives 7. The spare broadcast stage makes 8
+against the limit of 9. Both counts describe the same pipeline, and the
+latency script measures by the datasheet count.
+
+4.2 Top registers (DR-10 and R2-1)
+----------------------------------
+
+The first fix placed one register of the top on every ``core_clk`` port and
+let the copies accept a ready latency of two cycles. R2-1 replaced the
+transport registers with two-entry valid/ready slices, so the transport
+ports follow ordinary valid/ready at both levels. The ``cfg_phase`` register
+and its inversion are kept. The AXI, PHY and status ports pass straight to
+the copies.
+
+4.3 Length byte (DR-12)
+-----------------------
+
+DR-12 is superseded. R2-2 removed the length byte, so no field can claim
+more bytes than the stream's allocation in an MTP. The framing errors that
+remain are a missing MTP header code and a link word with mixed data and
+control half blocks (datasheet 5.3). The ``errors`` run must inject both
+and check the output and the framing-error counter against the model.
+
+4.4 Bump pitch (DR-13)
+----------------------
+
+The split of the IR budget is fixed, but the bump pitch is not. It is chosen
+from the first IR run of ``dpin_pair`` and then stated in the datasheet.
+Until then the top's 1.7% share rests on the review's extrapolation from a
+single case of the PDK.
