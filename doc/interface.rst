@@ -108,8 +108,9 @@ The port is an AXI4-Lite slave on ``cfg_clk``. Its rules are listed below.
 
 The register map is given below. Bits not named read 0 and ignore writes.
 Fields of a stream that ``NUM_STREAMS`` leaves out read 0. A write to the
-HOP, LEN or counter address of such a stream, or to a SHADOW entry that
-names it, is refused with SLVERR, and its STREAM_EN bit ignores writes.
+HOP, LEN or counter address of such a stream, a CTRL write that sets its
+STREAM_EN bit, and a SHADOW write with VALID set that names it are refused
+with SLVERR.
 Any copy into the active bank, by ACT or by LOAD, clears both SWAP_ARMED and
 LOAD_PENDING and sets SWAP_DONE.
 

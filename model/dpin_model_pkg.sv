@@ -235,7 +235,7 @@ package dpin_model_pkg;
     function void write_shadow(int slot, logic valid, int stream);
       if (slot < 0 || slot >= MTP_SLOTS) return;
       if (armed || load) return;
-      if (stream < 0 || stream >= stream_count) return;
+      if (valid && (stream < 0 || stream >= stream_count)) return;
       shadow[slot] = {valid, 2'(stream)};
     endfunction
 
