@@ -18,7 +18,7 @@ flow is OpenROAD-flow-scripts with the project's own Tcl hooks.
 
 The parameter ``NUM_STREAMS`` sets the number of streams (2 to 4) and of
 stream-buffer macro pairs. Throughput is 16 bytes per core cycle at every
-value. Section 11 records the value chosen after the first synthesis.
+value. Section 12 records the value chosen after the first synthesis.
 
 2. Levels, clocks and modes
 ===========================
@@ -619,8 +619,34 @@ chains of their own. No chain ends on a synchronizer's first stage. The scan
 ports are declared in the RTL with their outputs tied low until scan is
 stitched. A scan shift simulation flushes every chain.
 
-11. Size
+11. Targets
+===========
+
+The block is held to the targets below. The sign-off configuration holds the
+ones that the sign-off tool measures, and the project's own scripts measure
+the rest.
+
+================================== ===================================================
+Target                             Value
+================================== ===================================================
+Setup                              ``core_clk`` at SS, 0.63 V, 100 C, with 5% OCV
+Hold                               SS and FF, with 5% OCV
+Insertion delay                    350 ps for ``core_clk`` and ``rx_clk`` flip-flops
+                                   and SRAM clock pins, 420 ps for ``cfg_clk``
+Skew                               80 ps within each domain, across regions included
+Clock gating                       at least 85% of ``core_clk`` flip-flops behind a
+                                   regional gate
+Slot latency                       at most 9 core cycles (section 4.3)
+Threshold-voltage mix              SLVT at most 32% of cells, LVT unrestricted
+Starting utilization               52%
+Static IR drop                     2.5% per rail, 0.8% in the block and 1.7% at the top
+================================== ===================================================
+
+12. Size
 ========
 
-The first synthesis sets ``NUM_STREAMS``. The count by unit and the value
-chosen are recorded in the run records and in the README.
+The first synthesis sets ``NUM_STREAMS``. It gave 29,256 standard cells
+for 2 streams, 34,607 for 3 and 39,860 for 4, and the placed block with 4
+streams holds 36,655 cells (run place-5). ``NUM_STREAMS`` is therefore 4,
+the value nearest the 50,000 placed cells of the estimate. The count by unit
+is in the run record of the first synthesis.
