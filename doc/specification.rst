@@ -382,10 +382,13 @@ each running stream's room flag. A stream without room drops all its slots of
 that MTP, its overflow counter increments by one and its sticky OVERFLOW flag
 is set. The next MTP is checked again.
 
-The first packet of the stream whose payload contains the first byte after
-a dropped MTP carries the discontinuity flag (PDF bit 28). If that byte would
-start a packet, that packet carries the flag. Several drops before such a
-packet is sent mark it once.
+Every packet of the stream whose payload contains the first byte after a
+dropped MTP carries the discontinuity flag (PDF bit 28). If that byte would
+start a packet, that packet carries the flag, and a packet that holds
+several such bytes carries it once. Each accumulator records up to four
+drops whose packets have not yet been formed. A drop that arrives while
+four are recorded is merged into the newest record, so only the packet of
+the newest of them is marked.
 
 5.5 FIFO overflow
 -----------------
