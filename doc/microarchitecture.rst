@@ -146,9 +146,12 @@ Signal              Width Meaning
 ``line_valid``      1     a line is written this cycle
 ``line_data``       128   word w of the line in bits 32w+31 to 32w
 ``line_words``      3     valid words in the line, 4 except for a flushed line
-``break_valid``     1     a discontinuity is recorded and not yet taken
-``break_word``      12    count of words received before the first word after it
-``break_taken``     1     in, from the packetizer: pulse, the record is used
+``break_valid``     4     record r holds a drop whose packet is not yet formed,
+                          filled from record 0, the oldest
+``break_word``      48    record r in bits 12r+11 to 12r, the count of words
+                          received before the first word after the drop
+``break_taken``     3     in, from the packetizer: pulse, the number of oldest
+                          records (0 to 4) that the packet just picked has used
 =================== ===== ===========================================================
 
 7. Stream buffer, packetizer and egress

@@ -62,11 +62,9 @@ read -r major minor <<< "$verilator_version"
 [ -n "${minor:-}" ] && [ $((10#$major * 1000 + 10#$minor)) -ge 5046 ] \
   || fail "verilator at $(command -v verilator) is older than 5.046"
 
-FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
-kit_models=()
-for lib in SEQ_RVT_TT_220101 INVBUF_RVT_TT_201020 SIMPLE_RVT_TT_201020 AO_RVT_TT_201020 OA_RVT_TT_201020; do
-  kit_models+=(-v "$kit/asap7sc7p5t_$lib.v")
+cell_models=()
+for file in sim/cells/*.v; do
+  cell_models+=(-v "$file")
 done
 
 sources=(model/dpin_model_pkg.sv rtl/dpin_pkg.sv)
@@ -78,7 +76,7 @@ for file in rtl/*.sv; do
 done
 sources+=(sim/fakeregfile_64x64.sv sim/fakeregfile_128x64.sv tests/latency/tb_latency.sv)
 
-for file in "${sources[@]}" "${kit_models[@]}"; do
+for file in "${sources[@]}" "${cell_models[@]}"; do
   [ "$file" = "-v" ] && continue
   [ -f "$file" ] || fail "missing file $file"
 done
@@ -90,7 +88,7 @@ done
 rm -rf "$out/obj"
 timeout 600 verilator --binary --timing -j 2 --top-module tb_latency -Mdir "$out/obj" \
   --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
-  "${sources[@]}" "${kit_models[@]}" > "$out/build.log" 2>&1
+  "${sources[@]}" "${cell_models[@]}" > "$out/build.log" 2>&1
 status=$?
 if [ $status -ne 0 ] || [ ! -x "$out/obj/Vtb_latency" ]; then
   grep -E '^%Error' "$out/build.log" | head -20

@@ -6,8 +6,6 @@
 set -u
 cd "$(dirname "$0")/.."
 
-flow_home=${FLOW_HOME:-/opt/orfs/flow}
-cells=$flow_home/platforms/asap7/verilog/stdcell
 build=build/tb
 period_ns=0.943
 
@@ -19,10 +17,7 @@ sources=(rtl/dpin_pkg.sv model/dpin_model_pkg.sv)
 for file in rtl/*.sv; do
   [ "$file" = rtl/dpin_pkg.sv ] || sources+=("$file")
 done
-sources+=(sim/*.sv)
-for library in SEQ_RVT_TT_220101 INVBUF_RVT_TT_201020 SIMPLE_RVT_TT_201020 AO_RVT_TT_201020 OA_RVT_TT_201020; do
-  sources+=("$cells/asap7sc7p5t_$library.v")
-done
+sources+=(sim/*.sv sim/cells/*.v)
 sources+=(tb/tb_dpin_pkg.sv tb/tb_adapter_agent.sv tb/tb_dpin_pair.sv)
 
 mkdir -p "$build"
