@@ -133,12 +133,16 @@ stream s use these signals from ``stream_control``.
 =================== ===== ===========================================================
 Signal              Width Meaning
 =================== ===== ===========================================================
-``acc_clear``       N     level: clear position, words, counters and break record
+``acc_clear``       N     level: clear position, words and drop marks
 ``acc_flush``       N     level: write the partly filled line, if any
 ``acc_empty``       N     out: the accumulator holds no word and no line is pending
 =================== ===== ===========================================================
 
-Each accumulator drives its stream buffer and the packetizer.
+The accumulator marks each of its 8 words with a drop bit. The bit is set
+in the word that receives the first slot after a dropped MTP, which is the
+slot of rank 0 in a cycle with ``xbar_break``, and is cleared in every other
+word written. Each accumulator drives its stream buffer and the packetizer
+with the signals below.
 
 =================== ===== ===========================================================
 Signal              Width Meaning
@@ -146,16 +150,35 @@ Signal              Width Meaning
 ``line_valid``      1     a line is written this cycle
 ``line_data``       128   word w of the line in bits 32w+31 to 32w
 ``line_words``      3     valid words in the line, 4 except for a flushed line
-``break_valid``     4     record r holds a drop whose packet is not yet formed,
-                          filled from record 0, the oldest
-``break_word``      48    record r in bits 12r+11 to 12r, the count of words
-                          received before the first word after the drop
-``break_taken``     3     in, from the packetizer: pulse, the number of oldest
-                          records (0 to 4) that the packet just picked has used
+``line_break``      4     drop bit of word w in bit w, 0 beyond ``line_words``
 =================== ===== ===========================================================
 
 7. Stream buffer, packetizer and egress
 =======================================
+
+The stream buffer keeps the ``line_break`` mask of each of its 64 lines in
+flip-flops, written with the line. The packetizer numbers the words of a
+stream from 0 after ``acc_clear``, and word i is word i mod 4 of line
+(i / 4) mod 64. For each stream it queries the window of its next packet,
+and the stream buffer registers the answer. The flag of the packet is the OR
+of the drop bits of its words.
+
+=================== ===== ========= =====================================================
+Signal              Width Direction Meaning
+=================== ===== ========= =====================================================
+``query_start``     6     in        line of the window's first word
+``query_end``       6     in        line of the last word of a full-length window
+``start_break``     4     out       mask of line ``query_start``, one cycle later
+``end_break``       4     out       mask of line ``query_end``, one cycle later
+``after_break``     16    out       bit k set if line ``query_start`` + k + 1 has a
+                                    drop bit, one cycle later
+=================== ===== ========= =====================================================
+
+The last line read can still hold carried words, and its mask is queried
+until they are sent. A line must therefore never be written while the ring
+holds 63 unread lines. The room check bounds the ring at 60 lines, which is
+40 at an MTP header plus at most 79 words from the accumulator, the two
+pipeline stages and the MTP itself.
 
 These signals pass between the egress units and ``stream_control``.
 

@@ -385,10 +385,8 @@ is set. The next MTP is checked again.
 Every packet of the stream whose payload contains the first byte after a
 dropped MTP carries the discontinuity flag (PDF bit 28). If that byte would
 start a packet, that packet carries the flag, and a packet that holds
-several such bytes carries it once. Each accumulator records up to four
-drops whose packets have not yet been formed. A drop that arrives while
-four are recorded is merged into the newest record, so only the packet of
-the newest of them is marked.
+several such bytes carries it once. The rule holds for any number of drops
+whose packets have not yet been formed.
 
 5.5 FIFO overflow
 -----------------
