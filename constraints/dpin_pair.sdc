@@ -29,6 +29,11 @@ set_case_analysis 0 [get_ports test_mode]
 # enable flip-flop.
 set_case_analysis 0 [get_ports scan_en]
 
+# Bit 0 of every AXI response is tied low inside the copies, because OKAY and
+# SLVERR both have it clear. Their views carry no arc for these pins, so the
+# constant is stated here.
+set_case_analysis 0 [get_pins {u_adapter*/axi_bresp[0] u_adapter*/axi_rresp[0]}]
+
 # ----------------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------------
@@ -77,11 +82,13 @@ set_output_delay {*}$core_reference -min 0   $axi_outputs
 # The copies' Liberty views show their cfg_clk registers as core_clk
 # registers. AXI outputs change, and inputs are sampled, only at cfg_clk
 # rising edges, which are every second core_clk edge, so every AXI path has
-# two core cycles. The testbench asserts this against cfg_phase.
-set_multicycle_path 2 -setup -from $axi_inputs
-set_multicycle_path 1 -hold  -from $axi_inputs
-set_multicycle_path 2 -setup -to   $axi_outputs
-set_multicycle_path 1 -hold  -to   $axi_outputs
+# two core cycles. The testbench asserts this against cfg_phase. The input
+# cycles are counted on the launching core_clk, so flat timing, where the
+# copies' own divided cfg_clk captures, also gets two core cycles.
+set_multicycle_path 2 -setup -start -from $axi_inputs
+set_multicycle_path 1 -hold  -start -from $axi_inputs
+set_multicycle_path 2 -setup -end   -to   $axi_outputs
+set_multicycle_path 1 -hold  -end   -to   $axi_outputs
 
 # ----------------------------------------------------------------------------
 # Asynchronous and static ports

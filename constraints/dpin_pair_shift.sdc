@@ -6,10 +6,13 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-# The top's own registers are clocked straight from core_clk, with no root
-# multiplexer, so the tester drives core_clk as their shift clock. Both ports
-# carry the one shift clock.
-create_clock -name scan_clk -period 10000 [get_ports {scan_clk core_clk}]
+# The tester drives scan_clk alone. The top's own registers take it through
+# u_core_mux, and each copy through its scan_clk pin and its root
+# multiplexers. The copies' Liberty views carry their arcs on the core_clk and
+# rx_clk pins, so the same clock is also defined on those pins, where the
+# copies' own trees begin.
+create_clock -name scan_clk -period 10000 \
+    [concat [get_ports scan_clk] [get_pins {u_adapter*/core_clk u_adapter*/rx_clk}]]
 
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold  8   [get_clocks scan_clk]
@@ -27,6 +30,11 @@ set_case_analysis 1 [get_ports test_mode]
 
 # Shift mode: every scan flop takes SI and every clock gate is held open.
 set_case_analysis 1 [get_ports scan_en]
+
+# Bit 0 of every AXI response is tied low inside the copies, because OKAY and
+# SLVERR both have it clear. Their views carry no arc for these pins, so the
+# constant is stated here.
+set_case_analysis 0 [get_pins {u_adapter*/axi_bresp[0] u_adapter*/axi_rresp[0]}]
 
 # ----------------------------------------------------------------------------
 # Derates
@@ -48,11 +56,13 @@ set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# The tester drives and strobes every data port on scan_clk. The copies'
-# rx_clk inputs are deselected at their root multiplexers and carry no delay.
+# The tester drives and strobes every data port on scan_clk. It holds the
+# functional clock inputs still, and they are budgeted as data, because the
+# root multiplexers deselect them and they reach no timed path.
 set scan_reference [at_mean_arrival scan_clk]
 set data_inputs    [concat [get_ports {scan_in[*] a*_scan_in[*] a*_rx_data[*] a*_rx_valid a*_pkt_ready}] \
-                       [get_ports a*_axi_* -filter {direction == input}]]
+                       [get_ports a*_axi_* -filter {direction == input}] \
+                       [get_ports {core_clk a0_rx_clk a1_rx_clk}]]
 
 set_input_delay  {*}$scan_reference -max 2000 $data_inputs
 set_input_delay  {*}$scan_reference -min 0    $data_inputs

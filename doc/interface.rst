@@ -68,7 +68,8 @@ Each copy's transport port passes a two-entry valid/ready register slice at
 the top, so the top's ``aN_pkt_*`` ports are ordinary valid/ready ports with
 one more cycle of latency. No beat is lost or repeated when ``pkt_ready``
 falls. ``aN_cfg_phase`` passes one register and is inverted, so it keeps its
-meaning at the top's ports. The AXI, PHY and status ports pass straight to
+meaning at the top's ports, and it is low while the top's reset
+(``core_rst_n``) is in effect. The AXI, PHY and status ports pass straight to
 the copies.
 
 3. Transport port

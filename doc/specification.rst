@@ -484,7 +484,11 @@ Reset          Effect                                                    Ports d
 ============== ========================================================= ===========================================
 
 The divider is reset only while both ``core_rst_n`` and ``cfg_rst_n`` are
-asserted, so either reset alone leaves ``cfg_clk`` running.
+asserted, so either reset alone leaves ``cfg_clk`` running. In reset it holds
+``cfg_clk`` high. When both resets are released between two ``core_clk``
+rising edges, ``cfg_clk`` falls at the first of the edges that follow and
+rises at the second, so the core cycle that ends on that second edge is the
+first in which ``cfg_phase`` is high.
 
 7.3 Ports in reset
 ------------------

@@ -8,6 +8,7 @@ design  = "design.json"
 [vars]
 results = "build/flow/dpin_pair/results/asap7/dpin_pair/base"
 block   = "build/flow/dpin_adapter/results/asap7/dpin_adapter/base"
+views   = "build/flow/dpin_pair/views"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -50,12 +51,13 @@ output_ns = [0.0, 2.0]
 # Macros
 # ----------------------------------------------------------------------------
 
-# The block's views, each written at one corner in a session of its own
+# The block's views, each written at one corner in a session of its own by
+# make pair-views
 [[macro]]
 name = "dpin_adapter"
-lef  = "$block/dpin_adapter.lef"
+lef  = "$views/dpin_adapter.lef"
 gds  = "$block/6_final.gds"
-lib  = { slow = "$block/dpin_adapter_slow.lib", typical = "$block/dpin_adapter_typical.lib", fast = "$block/dpin_adapter_fast.lib" }
+lib  = { slow = "$views/dpin_adapter_slow.lib", typical = "$views/dpin_adapter_typical.lib", fast = "$views/dpin_adapter_fast.lib" }
 
 [[macro]]
 name  = "fakeregfile_64x64"
@@ -102,3 +104,116 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*", "a*_scan_in*", "a*_scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Supply bumps
+# ----------------------------------------------------------------------------
+
+# A checkerboard of VDD and VSS bumps at a 21.6 um pitch, one column on each
+# M9 strap pair, each 16 um bump feeding its own net's strap beneath it.
+# Written by make pair-bumps from the top's floorplan.
+[power]
+sources.VDD = [
+  ["M9", 20.340, 11.880],
+  ["M9", 20.340, 55.080],
+  ["M9", 20.340, 98.280],
+  ["M9", 20.340, 141.480],
+  ["M9", 20.340, 184.680],
+  ["M9", 41.940, 33.480],
+  ["M9", 41.940, 76.680],
+  ["M9", 41.940, 119.880],
+  ["M9", 41.940, 163.080],
+  ["M9", 41.940, 206.280],
+  ["M9", 63.540, 11.880],
+  ["M9", 63.540, 55.080],
+  ["M9", 63.540, 98.280],
+  ["M9", 63.540, 141.480],
+  ["M9", 63.540, 184.680],
+  ["M9", 85.140, 33.480],
+  ["M9", 85.140, 76.680],
+  ["M9", 85.140, 119.880],
+  ["M9", 85.140, 163.080],
+  ["M9", 85.140, 206.280],
+  ["M9", 106.740, 11.880],
+  ["M9", 106.740, 55.080],
+  ["M9", 106.740, 98.280],
+  ["M9", 106.740, 141.480],
+  ["M9", 106.740, 184.680],
+  ["M9", 128.340, 33.480],
+  ["M9", 128.340, 76.680],
+  ["M9", 128.340, 119.880],
+  ["M9", 128.340, 163.080],
+  ["M9", 128.340, 206.280],
+  ["M9", 149.940, 11.880],
+  ["M9", 149.940, 55.080],
+  ["M9", 149.940, 98.280],
+  ["M9", 149.940, 141.480],
+  ["M9", 149.940, 184.680],
+  ["M9", 171.540, 33.480],
+  ["M9", 171.540, 76.680],
+  ["M9", 171.540, 119.880],
+  ["M9", 171.540, 163.080],
+  ["M9", 171.540, 206.280],
+  ["M9", 193.140, 11.880],
+  ["M9", 193.140, 55.080],
+  ["M9", 193.140, 98.280],
+  ["M9", 193.140, 141.480],
+  ["M9", 193.140, 184.680],
+  ["M9", 214.740, 33.480],
+  ["M9", 214.740, 76.680],
+  ["M9", 214.740, 119.880],
+  ["M9", 214.740, 163.080],
+  ["M9", 214.740, 206.280]
+]
+sources.VSS = [
+  ["M9", 17.140, 33.480],
+  ["M9", 17.140, 76.680],
+  ["M9", 17.140, 119.880],
+  ["M9", 17.140, 163.080],
+  ["M9", 17.140, 206.280],
+  ["M9", 38.740, 11.880],
+  ["M9", 38.740, 55.080],
+  ["M9", 38.740, 98.280],
+  ["M9", 38.740, 141.480],
+  ["M9", 38.740, 184.680],
+  ["M9", 60.340, 33.480],
+  ["M9", 60.340, 76.680],
+  ["M9", 60.340, 119.880],
+  ["M9", 60.340, 163.080],
+  ["M9", 60.340, 206.280],
+  ["M9", 81.940, 11.880],
+  ["M9", 81.940, 55.080],
+  ["M9", 81.940, 98.280],
+  ["M9", 81.940, 141.480],
+  ["M9", 81.940, 184.680],
+  ["M9", 103.540, 33.480],
+  ["M9", 103.540, 76.680],
+  ["M9", 103.540, 119.880],
+  ["M9", 103.540, 163.080],
+  ["M9", 103.540, 206.280],
+  ["M9", 125.140, 11.880],
+  ["M9", 125.140, 55.080],
+  ["M9", 125.140, 98.280],
+  ["M9", 125.140, 141.480],
+  ["M9", 125.140, 184.680],
+  ["M9", 146.740, 33.480],
+  ["M9", 146.740, 76.680],
+  ["M9", 146.740, 119.880],
+  ["M9", 146.740, 163.080],
+  ["M9", 146.740, 206.280],
+  ["M9", 168.340, 11.880],
+  ["M9", 168.340, 55.080],
+  ["M9", 168.340, 98.280],
+  ["M9", 168.340, 141.480],
+  ["M9", 168.340, 184.680],
+  ["M9", 189.940, 33.480],
+  ["M9", 189.940, 76.680],
+  ["M9", 189.940, 119.880],
+  ["M9", 189.940, 163.080],
+  ["M9", 189.940, 206.280],
+  ["M9", 211.540, 11.880],
+  ["M9", 211.540, 55.080],
+  ["M9", 211.540, 98.280],
+  ["M9", 211.540, 141.480],
+  ["M9", 211.540, 184.680]
+]

@@ -1,0 +1,15 @@
+# ============================================================================
+# sdc_after_tree.tcl : hand on the source SDC once the tree exists
+# ============================================================================
+
+# write_sdc would freeze the port budgets at this stage's reference pins.
+# Each later stage gets the source SDC with the tree flag set instead.
+proc orfs_write_sdc { output_file } {
+  set source [open $::env(DPIN_SDC)]
+  set text [read $source]
+  close $source
+  set channel [open $output_file w]
+  puts $channel "set ::clock_tree_built 1"
+  puts $channel $text
+  close $channel
+}
