@@ -51,9 +51,10 @@ Level            Mode  File                                   ``test_mode`` ``sc
 
 In ``shift`` the three root multiplexers pass ``scan_clk`` to every domain,
 and the tester drives and strobes every data port on ``scan_clk``. The top's
-own registers are clocked straight from ``core_clk``, with no multiplexer,
-so at the top ``scan_clk`` is defined on both the ``scan_clk`` and the
-``core_clk`` port, and the tester must drive both during shift. The reset
+own registers take ``scan_clk`` through their own root multiplexer
+(``u_core_mux``). The copies' Liberty views carry their arcs on the copies'
+``core_clk`` and ``rx_clk`` pins, so at the top ``scan_clk`` is also defined
+on those pins, where the copies' own trees begin. The reset
 inputs keep their functional bound in both modes. Note that OpenSTA passes
 no rising edge through an ICG cell whose SE pin is held at 1, so a plain
 OpenSTA session on a ``shift`` file reports the gated registers as
