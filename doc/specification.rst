@@ -440,8 +440,10 @@ egress   any stream is not stopped, the packet buffer or transport port holds a 
 
 ``cfg_rst_n`` and ``rx_rst_n`` do not open any gate. The counters and
 sticky flags are ingress registers. While the ingress gate is closed they
-hold their values and ignore clears, and events from the ``rx_clk`` side
-that arrive meanwhile are counted at most once when the gate opens.
+hold their values and ignore clears. Events from the ``rx_clk`` side cross
+as toggles, so those that arrive while the gate is closed are seen by their
+parity when it opens: an odd number counts once and sets the flag, and an
+even number is lost.
 
 7. Resets
 =========

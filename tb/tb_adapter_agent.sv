@@ -321,6 +321,18 @@ module tb_adapter_agent
     note_framing(framing_before);
   endfunction
 
+  // Link words that the FIFO will drop, so the model never sees them. The
+  // descramblers still advance on them.
+  function automatic void enqueue_lost_words(int count);
+    logic [263:0] value;
+    repeat (count) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        value[66*lane +: 66] = {data_random.next64() ^ scrambler[lane].next_key(), 2'b01};
+      end
+      enqueue(1, value);
+    end
+  endfunction
+
   function automatic logic [31:0] encode_slot(logic [1:0] stream, int mtp, int slot);
     logic [7:0] byte0;
     logic [7:0] byte1;
@@ -458,6 +470,48 @@ module tb_adapter_agent
   endfunction
 
   // ==========================================================================
+  // cfg_phase in and after reset
+  // ==========================================================================
+
+  longint core_edges = 0;
+  bit     divider_held = 0;
+  longint release_edge = -1;
+  bit     reset_phase_failed = 0;
+
+  // Both resets are sampled at core edges. release_edge is the first edge
+  // after a joint release, where cfg_clk falls.
+  always @(posedge core_clk) begin
+    core_edges++;
+    if (!core_rst_n && !cfg_rst_n) begin
+      divider_held = 1;
+      release_edge = -1;
+    end
+    else if (divider_held) begin
+      divider_held = 0;
+      if (core_rst_n && cfg_rst_n) release_edge = core_edges;
+    end
+  end
+
+  // The top's reset takes hold within 4 cycles of core_rst_n and ends about
+  // 5 cycles after it, so both checks keep clear of those cycles.
+  function automatic void check_reset_phase();
+    longint since;
+    if (core_low_cycles <= 4) reset_phase_failed = 0;
+    else if (cfg_phase !== 1'b0 && !reset_phase_failed) begin
+      fail($sformatf("%s: cfg_phase is %b during core_rst_n", name, cfg_phase));
+      reset_phase_failed = 1;
+    end
+
+    if (release_edge < 0) return;
+    since = core_edges - release_edge;
+    if (since >= 7 && cfg_phase !== 1'(since % 2 == 0)) begin
+      fail($sformatf("%s: cfg_phase is %b %0d cycles after both resets were released", name, cfg_phase, since));
+      release_edge = -1;
+    end
+    if (since >= 16) release_edge = -1;
+  endfunction
+
+  // ==========================================================================
   // AXI output checks
   // ==========================================================================
 
@@ -566,6 +620,7 @@ module tb_adapter_agent
     end
 
     track_cfg_phase();
+    check_reset_phase();
     check_axi_outputs();
     cfg_low_before = !cfg_rst_n;
 
@@ -748,6 +803,16 @@ module tb_adapter_agent
   int enc_flags_due = 0;
   int enc_flag_errors = 0;
 
+  // Where the first words after drops fell, by stream
+  int          enc_words [STREAM_COUNT];
+  int          enc_last_drop [STREAM_COUNT];
+  logic [3:0]  enc_drop_positions [STREAM_COUNT];
+  logic [63:0] enc_drop_lines [STREAM_COUNT];
+  int          enc_single_drops [STREAM_COUNT];
+  int          enc_multiple_drops [STREAM_COUNT];
+  int          enc_before_start = 0;
+  int          enc_after_start = 0;
+
   function automatic void start_encoded_stream(int s);
     logic [2:0] entry;
     enc_positions[s].delete();
@@ -760,6 +825,32 @@ module tb_adapter_agent
     enc_gaps[s]       = 0;
     enc_short_seen[s] = 0;
     enc_running[s]    = 1;
+    enc_words[s]      = 0;
+    enc_last_drop[s]  = -1;
+  endfunction
+
+  function automatic void clear_drop_coverage();
+    for (int s = 0; s < STREAM_COUNT; s++) begin
+      enc_drop_positions[s] = '0;
+      enc_drop_lines[s]     = '0;
+      enc_single_drops[s]   = 0;
+      enc_multiple_drops[s] = 0;
+    end
+    enc_before_start = 0;
+    enc_after_start  = 0;
+    enc_flags_due    = 0;
+    enc_flag_errors  = 0;
+  endfunction
+
+  // A packet that starts inside a line can share that line with the first
+  // word after a drop, either before its start word or at and after it.
+  function automatic void note_drop(int s, int word, int distance, int packet_start);
+    enc_drop_positions[s][word % 4]   = 1'b1;
+    enc_drop_lines[s][(word / 4) % 64] = 1'b1;
+    if (distance == 1) enc_single_drops[s]++;
+    else enc_multiple_drops[s]++;
+    if (word / 4 == packet_start / 4 && packet_start % 4 != 0) enc_after_start++;
+    enc_last_drop[s] = word;
   endfunction
 
   function automatic void check_encoded(int s, logic [31:0] header, byte unsigned payload [$]);
@@ -787,6 +878,10 @@ module tb_adapter_agent
       return;
     end
 
+    if (enc_last_drop[s] >= 0 && enc_last_drop[s] / 4 == enc_words[s] / 4 && enc_last_drop[s] < enc_words[s]) begin
+      enc_before_start++;
+    end
+
     for (int group = 0; group < payload.size() / 4; group++) begin
       byte0    = payload[4*group];
       byte1    = payload[4*group + 1];
@@ -803,6 +898,7 @@ module tb_adapter_agent
         // next slot in order
       end
       else if (enc_next_index[s] == 0 && position == enc_positions[s][0] && distance > 0 && distance < 4096) begin
+        note_drop(s, enc_words[s] + group, distance, enc_words[s]);
         enc_gaps[s]     += distance;
         enc_next_mtp[s] += distance;
         if (!gap_seen) gap_offset = 4 * group;
@@ -820,6 +916,7 @@ module tb_adapter_agent
       end
     end
 
+    enc_words[s] += payload.size() / 4;
     if (gap_seen) enc_flags_due++;
     if (header[28] != gap_seen) begin
       enc_flag_errors++;
@@ -1526,6 +1623,16 @@ module tb_adapter_agent
       enqueue_bad_headers(4'b1000);
       enqueue_fill(5);
     end
+
+    // Every lane sees one invalid header in five half blocks for five
+    // windows. Any 64 consecutive half blocks then hold at most 13, so lock
+    // holds only if each window starts its count afresh.
+    for (int cycle = 0; cycle < 320; cycle++) begin
+      lanes = '0;
+      if (cycle % 5 < 4) lanes[cycle % 5] = 1'b1;
+      enqueue_bad_headers(lanes);
+    end
+    enqueue_fill(70);
     quiet_status(4'hF, {label, " after 15 invalid headers"});
 
     // staggered loss with a look after lane 0
@@ -1936,6 +2043,38 @@ module tb_adapter_agent
     traffic(10);
     wait_delivered();
     checkpoint("link back");
+
+    fifo_overflow();
+  endtask
+
+  // With every stream stopped and INGRESS_ON clear the ingress gate closes
+  // and the FIFO fills. It keeps eight whole MTPs and drops three words of a
+  // ninth, so the link stays in MTP order and the drop toggle changes state.
+  task automatic fifo_overflow();
+    stop_all("before FIFO overflow");
+    write_register(REG_CTRL, 32'h0);
+    wait_cycles(40);
+    enqueue_traffic(8);
+    enqueue_lost_words(3);
+    wait_sent();
+    wait_cycles(40);
+    expect_register(REG_CNT_DROP, 32'h0, "CNT_DROP with the ingress gate closed");
+    expect_register(REG_IRQ, 32'(irq_expect), "IRQ with the ingress gate closed", ~32'(irq_unknown));
+
+    write_register(REG_CTRL, CTRL_INGRESS_ON);
+    wait_cycles(300);
+    irq_expect[IRQ_FIFO_DROP] = 1'b1;
+    expect_register(REG_CNT_DROP, 32'h1, "CNT_DROP after the ingress gate opened");
+    expect_register(REG_IRQ, 32'(irq_expect), "IRQ after the ingress gate opened", ~32'(irq_unknown));
+    check_pins("FIFO overflow");
+    write_register(REG_CNT_DROP, axi_random.next());
+    expect_register(REG_CNT_DROP, 32'h0, "CNT_DROP after a clear");
+    clear_irq(12'h002);
+
+    set_enables(4'hF);
+    traffic(10);
+    wait_delivered();
+    checkpoint("after FIFO overflow");
   endtask
 
   task automatic swap_scenario();
@@ -2014,7 +2153,6 @@ module tb_adapter_agent
 
   task automatic overflow_phase();
     int lengths [4];
-    int stop_mtp;
     if (copy_index == 0) lengths = '{252, 252, 252, 252};
     else lengths = '{128, 252, 64, 200};
     clear_counters();
@@ -2039,7 +2177,13 @@ module tb_adapter_agent
     wait_cycles(3000);
     traffic(10);
     wait_delivered();
+    finish_encoded("overflow");
+  endtask
 
+  // Every stream must have dropped, and all its slots up to its stop must
+  // have arrived
+  task automatic finish_encoded(string label);
+    int stop_mtp;
     set_enables(4'h0);
     stop_mtp = mtp_number;
     traffic(2);
@@ -2056,9 +2200,70 @@ module tb_adapter_agent
     if (enc_flag_errors > 0) begin
       fail($sformatf("%s: %0d packets had a wrong discontinuity flag, %0d packets were due one", name, enc_flag_errors, enc_flags_due));
     end
-    checkpoint("overflow");
+    checkpoint(label);
     clear_irq(12'hFFF);
-    check_pins("overflow cleared");
+    check_pins({label, " cleared"});
+  endtask
+
+  // Tables and lengths that are not whole lines move the first word after a
+  // drop around the line and the ring. pkt_ready held low gives runs of
+  // dropped MTPs, and toggling gives drops between accepted MTPs.
+  task automatic discontinuity_phase();
+    int lengths [4];
+    int lines_seen;
+
+    // loaded with the model attached so that the encoder follows the table
+    model_attached = 1;
+    encoded_mode   = 0;
+    if (copy_index == 0) make_table(17, 13, 21, 11);
+    else make_table(21, 9, 19, 13);
+    program_table();
+    request_load();
+    traffic(2);
+    check_active_bank("discontinuity table");
+
+    if (copy_index == 0) lengths = '{148, 116, 180, 92};
+    else lengths = '{188, 76, 164, 116};
+    clear_counters();
+    clear_irq(12'hFFF);
+    clear_drop_coverage();
+    model_attached = 0;
+    encoded_mode   = 1;
+    for (int s = 0; s < STREAM_COUNT; s++) configure_stream(s, lengths[s]);
+    set_enables(4'hF);
+
+    ready_mode = READY_HIGH;
+    traffic(4);
+    ready_mode = READY_LOW;
+    traffic(30);
+    ready_mode    = READY_RANDOM;
+    ready_percent = 25;
+    traffic(30);
+    ready_mode = READY_TOGGLE;
+    traffic(50);
+    ready_mode    = READY_RANDOM;
+    ready_percent = 40;
+    traffic(30);
+    ready_mode = READY_HIGH;
+    wait_cycles(3000);
+    traffic(6);
+    wait_delivered();
+
+    // the stimulus itself must have reached every case
+    for (int s = 0; s < STREAM_COUNT; s++) begin
+      lines_seen = $countones(enc_drop_lines[s]);
+      $display("BENCH NOTE %s: stream %0d drops at word positions %b, %0d lines, %0d single, %0d multiple",
+               name, s, enc_drop_positions[s], lines_seen, enc_single_drops[s], enc_multiple_drops[s]);
+      if (enc_drop_positions[s] != 4'hF || lines_seen < 8 || enc_single_drops[s] == 0 || enc_multiple_drops[s] == 0) begin
+        fail($sformatf("%s: stream %0d drops did not cover every word position, 8 lines, single and multiple drops", name, s));
+      end
+    end
+    $display("BENCH NOTE %s: %0d packets start after a drop in their first line, %0d hold one there",
+             name, enc_before_start, enc_after_start);
+    if (enc_before_start == 0 || enc_after_start == 0) begin
+      fail($sformatf("%s: no packet shared its first line with the first word after a drop", name));
+    end
+    finish_encoded("discontinuity");
   endtask
 
   task automatic errors_scenario();
@@ -2095,6 +2300,7 @@ module tb_adapter_agent
     stop_all("errors");
 
     overflow_phase();
+    discontinuity_phase();
   endtask
 
   // ==========================================================================

@@ -217,8 +217,9 @@ module tb_dpin_pair;
   endtask
 
   // The first core cycle after a core reset carries an AXI access on both
-  // copies and pkt_ready high
-  task automatic core_reset_event(int cycles, bit cfg_copy0 = 0, bit cfg_copy1 = 0);
+  // copies and pkt_ready high. A release parity of 0 or 1 places the first
+  // core edge after the release on an even or odd edge count.
+  task automatic core_reset_event(int cycles, bit cfg_copy0 = 0, bit cfg_copy1 = 0, int release_parity = -1);
     both(CMD_SETTLE);
     after_negedge();
     agent0.core_reset_applied();
@@ -239,6 +240,7 @@ module tb_dpin_pair;
       agent0.post(CMD_FIRST_CYCLE, int'(cfg_copy0));
       agent1.post(CMD_FIRST_CYCLE, int'(cfg_copy1));
       wait_cycles(cycles);
+      if (release_parity >= 0 && int'((agent0.core_edges + 1) % 2) != release_parity) wait_cycles(1);
       #(0.1ns);
       core_rst_n = 1'b1;
       agent0.set_cfg_reset(1'b1);
@@ -325,9 +327,14 @@ module tb_dpin_pair;
     agent0.set_ready(READY_RANDOM, 80);
     agent1.set_ready(READY_RANDOM, 85);
     both(CMD_TRAFFIC, 30);
-    core_reset_event(30, 1, 1);
+
+    // Each copy sees joint releases on edges of both parities, so that a
+    // divider that ignores its reset cannot match the phase every time.
+    core_reset_event(30, 1, 1, 0);
     both(CMD_TRAFFIC, 30);
-    core_reset_event(25, 1, 0);
+    core_reset_event(25, 1, 0, 1);
+    both(CMD_TRAFFIC, 30);
+    core_reset_event(20, 0, 1, 1);
     both(CMD_TRAFFIC, 30);
     both(CMD_FINISH, 0, 0, "reset_both");
   endtask
