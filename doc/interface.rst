@@ -15,8 +15,8 @@ Port                    Dir   Width  Clock        Meaning
 ``scan_clk``            in    1      clock        scan shift clock, south edge
 ``scan_en``             in    1      static       scan shift enable
 ``test_mode``           in    1      static       selects ``scan_clk`` at the three root multiplexers
-``scan_in``             in    16     ``scan_clk`` chain inputs
-``scan_out``            out   16     ``scan_clk`` chain outputs, low until scan is stitched
+``scan_in``             in    20     ``scan_clk`` chain inputs
+``scan_out``            out   20     ``scan_clk`` chain outputs, low until scan is stitched
 ``rx_clk``              in    1      clock        PHY clock, west edge
 ``rx_rst_n``            in    1      async        ``rx_clk`` domain reset, asserted low
 ``rx_valid``            in    1      ``rx_clk``   ``rx_data`` holds four half blocks

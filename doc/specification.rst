@@ -619,10 +619,13 @@ runs along it to a point midway between the two pins.
 ========
 
 Scan replaces every flip-flop but those of the reset synchronizers (their
-port-enable flip-flops included) and the divider with ``SDFHx*`` cells. Each copy has 16 chains (2 ``rx_clk``,
-2 ``cfg_clk`` and 12 ``core_clk``), each within one clock domain and one
-region and of at most 600 flip-flops, and the top's own registers form
-chains of their own. No chain ends on a synchronizer's first stage. The scan
+port-enable flip-flops included) and the divider with ``SDFHx*`` cells. Each
+copy has 20 chains (2 ``rx_clk``, 2 ``cfg_clk`` and 16 ``core_clk``), each
+within one clock domain and one region and of at most 600 flip-flops, and
+the top's own registers form chains of their own. The ``core_clk`` domain
+holds about 6,100 flip-flops (about 710 in each stream region, 1,440 in the
+ingress and 1,860 in the egress), so the 12 chains first planned cannot
+hold them once each region has chains of its own of at most 600. No chain ends on a synchronizer's first stage. The scan
 ports are declared in the RTL with their outputs tied low until scan is
 stitched. A scan shift simulation flushes every chain.
 

@@ -38,8 +38,8 @@ module tb_dpin_pair;
   logic [3:0]   scan_in = '0;
   logic [3:0]   scan_out;
 
-  logic [15:0]  a0_scan_in = '0;
-  logic [15:0]  a0_scan_out;
+  logic [19:0]  a0_scan_in = '0;
+  logic [19:0]  a0_scan_out;
   logic         a0_rx_clk;
   logic         a0_rx_rst_n;
   logic         a0_rx_valid;
@@ -72,8 +72,8 @@ module tb_dpin_pair;
   logic         a0_status_irq;
   logic         a0_status_link_up;
 
-  logic [15:0]  a1_scan_in = '0;
-  logic [15:0]  a1_scan_out;
+  logic [19:0]  a1_scan_in = '0;
+  logic [19:0]  a1_scan_out;
   logic         a1_rx_clk;
   logic         a1_rx_rst_n;
   logic         a1_rx_valid;

@@ -1,5 +1,5 @@
 # ============================================================================
-# scan_stitch.tcl : link scan flops into 16 chains by location
+# scan_stitch.tcl : link scan flops into 20 chains by location
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -8,7 +8,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # Two chains for rx_clk, two for cfg_clk and twelve for core_clk. A chain
 # stays in one clock domain and one region, so it needs no lockup latch.
 set chain_limit 600
-set domain_chains {rx 2 cfg 2 core 12}
+set domain_chains {rx 2 cfg 2 core 16}
 
 proc plain_name { name } {
   return [string map {\\ "" / .} $name]
@@ -352,6 +352,6 @@ foreach chain [lsort -index 0 -decreasing $chains] {
 }
 close $report
 
-if { $index != 16 } {
-  utl::error FLW 915 "$index chains were built, 16 are required"
+if { $index != 20 } {
+  utl::error FLW 915 "$index chains were built, 20 are required"
 }

@@ -77,7 +77,7 @@ module tb_latency;
     .scan_clk       (1'b0),
     .scan_en        (1'b0),
     .test_mode      (1'b0),
-    .scan_in        (16'd0),
+    .scan_in        (20'd0),
     .scan_out       (),
     .rx_clk         (rx_clk),
     .rx_rst_n       (rx_rst_n),

@@ -78,7 +78,7 @@ module tb_reset_xcheck;
   logic        a0_cfg_phase,   a1_cfg_phase;
   logic        a0_status_irq,  a1_status_irq;
   logic        a0_status_link_up, a1_status_link_up;
-  logic [15:0] a0_scan_out,    a1_scan_out;
+  logic [19:0] a0_scan_out,    a1_scan_out;
 
   dpin_pair dut (
     .core_clk          (core_clk),
@@ -120,7 +120,7 @@ module tb_reset_xcheck;
     .a0_cfg_phase      (a0_cfg_phase),
     .a0_status_irq     (a0_status_irq),
     .a0_status_link_up (a0_status_link_up),
-    .a0_scan_in        (16'd0),
+    .a0_scan_in        (20'd0),
     .a0_scan_out       (a0_scan_out),
 
     .a1_rx_clk         (a1_rx_clk),
@@ -154,7 +154,7 @@ module tb_reset_xcheck;
     .a1_cfg_phase      (a1_cfg_phase),
     .a1_status_irq     (a1_status_irq),
     .a1_status_link_up (a1_status_link_up),
-    .a1_scan_in        (16'd0),
+    .a1_scan_in        (20'd0),
     .a1_scan_out       (a1_scan_out)
   );
 
