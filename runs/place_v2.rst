@@ -1,6 +1,6 @@
-===============================================
-Run place-v2: the block placed on the final RTL
-===============================================
+====================================================
+Run place-v2: the block placed on the RTL of 1caed9d
+====================================================
 
 1. Change
 =========
