@@ -73,7 +73,7 @@ Signal              Width Meaning
 ``word_data``       256   lane n in bits 64n+63 to 64n
 ``link_lost``       1     level: FIFO flush in progress or not all lanes locked
 ``lanes_locked``    4     synchronized lock state of each lane
-``lock_loss_event`` 1     pulse: one or more lanes left lock
+``lock_loss_event`` 1     pulse: a lane left lock (lanes that leave together pulse in turn)
 ``fifo_drop_event`` 1     pulse: a link word was dropped at a full FIFO
 ``mixed_event``     1     pulse: a link word with mixed half-block types was seen
 =================== ===== ===========================================================

@@ -106,7 +106,7 @@ after 64 consecutive valid sync headers. A lane in lock counts invalid
 headers in consecutive windows of 64 half blocks and leaves lock when a
 window reaches 16 invalid headers. Any invalid header while out of lock
 restarts the count of 64. The lock-loss counter increments once for each
-cycle in which one or more lanes leave lock. A lane's lock is cleared by ``rx_rst_n``.
+lane that leaves lock, also when several lanes leave in the same cycle. A lane's lock is cleared by ``rx_rst_n``.
 
 3.3 Scrambler
 -------------

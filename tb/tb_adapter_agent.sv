@@ -11,6 +11,7 @@ module tb_adapter_agent
   input  int           copy_index,
   input  logic         core_clk,
   input  logic         core_rst_n,
+  input  logic         scan_clk,
 
   output logic         rx_clk,
   output logic         rx_rst_n,
@@ -662,6 +663,28 @@ module tb_adapter_agent
   // Packet checks
   // ==========================================================================
 
+  // The packet buffer fills its 16 descriptors in turn from core reset on,
+  // so the n-th packet delivered used descriptor n mod 16
+  int          descriptor_next = 0;
+  logic [3:0]  descriptor_sizes [16];
+
+  function automatic void clear_descriptor_coverage();
+    foreach (descriptor_sizes[index]) descriptor_sizes[index] = '0;
+  endfunction
+
+  function automatic void note_descriptor(logic [3:0] bytes_minus_one);
+    descriptor_sizes[descriptor_next][bytes_minus_one[3:2]] = 1'b1;
+    descriptor_next = (descriptor_next + 1) % 16;
+  endfunction
+
+  task automatic report_descriptor_coverage();
+    int covered;
+    covered = 0;
+    foreach (descriptor_sizes[index]) covered += $countones(descriptor_sizes[index]);
+    $display("BENCH NOTE %s: %0d of 64 descriptor and last-beat size pairs seen", name, covered);
+    if (copy_index == 0 && covered != 64) fail($sformatf("%s: only %0d of 64 descriptor and last-beat size pairs seen", name, covered));
+  endtask
+
   function automatic void take_beat(logic [127:0] data, logic first, logic last, logic [3:0] bytes_minus_one);
     if (first) begin
       if (in_packet) fail($sformatf("%s: pkt_first inside a packet after %0d beats", name, beats_in_packet));
@@ -694,6 +717,7 @@ module tb_adapter_agent
 
     if (last) begin
       in_packet = 0;
+      note_descriptor(bytes_minus_one);
       check_packet();
     end
   endfunction
@@ -1660,6 +1684,35 @@ module tb_adapter_agent
     quiet_status(4'b0111, {label, " lane 3 one header short"});
     enqueue_fill(1);
     quiet_status(4'b1111, {label, " relocked"});
+
+    // every lane out of lock again, then restarted together and held at
+    // 63 valid headers
+    for (int cycle = 0; cycle < 79; cycle++) begin
+      lanes = '0;
+      for (int lane = 0; lane < 4; lane++) lanes[lane] = (cycle >= 16*lane) && (cycle <= 16*lane + 30);
+      enqueue_bad_headers(lanes);
+    end
+    lock_expect += 4;
+    enqueue_bad_headers(4'b1111);
+    enqueue_fill(63);
+    quiet_status(4'b0000, {label, " every lane one header short"});
+    enqueue_fill(1);
+    quiet_status(4'b1111, {label, " every lane relocked"});
+
+    // All four lanes entered lock together, so their first windows start
+    // together. Lane k sees invalid headers 24+k to 39+k of that window and
+    // leaves lock in a cycle of its own.
+    enqueue_fill(24);
+    for (int position = 24; position < 43; position++) begin
+      lanes = '0;
+      for (int lane = 0; lane < 4; lane++) lanes[lane] = (position >= 24 + lane) && (position <= 39 + lane);
+      enqueue_bad_headers(lanes);
+    end
+    enqueue_fill(20);
+    lock_expect += 4;
+    quiet_status(4'b0000, {label, " 16 invalid headers in the first window"});
+    enqueue_fill(70);
+    quiet_status(4'b1111, {label, " relocked after the first window"});
     enqueue_scrambler_reset();
   endtask
 
@@ -1671,6 +1724,7 @@ module tb_adapter_agent
   // what was in flight
   function automatic void core_reset_applied();
     core_hold = 1;
+    descriptor_next = 0;
     model.core_reset();
     irq_expect  = '0;
     irq_unknown = '0;
@@ -1874,6 +1928,115 @@ module tb_adapter_agent
   endtask
 
   // ==========================================================================
+  // Test mode
+  // ==========================================================================
+
+  // cfg_rst_n and rx_rst_n asserted with rx_clk stopped low
+  task automatic enter_test_mode();
+    @(negedge core_clk);
+    #(0.1ns);
+    cfg_rst_n = 1'b0;
+    rx_rst_n  = 1'b0;
+    rx_clock_enable = 0;
+    wait (rx_clk === 1'b0);
+  endtask
+
+  // With test_mode set the cfg domain runs on scan_clk, so every AXI ready
+  // lasts one scan_clk cycle and every response follows in the next one.
+  task automatic scan_handshake(input bit is_write, input logic [11:0] address, input logic [31:0] data,
+                                output logic [31:0] read_data, output logic [1:0] response);
+    int guard;
+    bit accepted;
+    read_data = 'x;
+    response  = 2'bxx;
+    if (is_write) begin
+      axi_awaddr  = address;
+      axi_wdata   = data;
+      axi_wstrb   = 4'hF;
+      axi_awvalid = 1'b1;
+      axi_wvalid  = 1'b1;
+    end
+    else begin
+      axi_araddr  = address;
+      axi_arvalid = 1'b1;
+    end
+
+    accepted = 0;
+    for (guard = 0; guard < 20 && !accepted; guard++) begin
+      @(negedge scan_clk);
+      if (axi_awready !== axi_wready) fail($sformatf("%s: axi_awready and axi_wready differ on scan_clk", name));
+      accepted = is_write ? (axi_awready === 1'b1) : (axi_arready === 1'b1);
+    end
+    if (!accepted) begin
+      fail($sformatf("%s: %s of %03h not accepted on scan_clk", name, is_write ? "write" : "read", address));
+      axi_awvalid = 1'b0;
+      axi_wvalid  = 1'b0;
+      axi_arvalid = 1'b0;
+      return;
+    end
+
+    // one scan_clk cycle later
+    @(negedge scan_clk);
+    axi_awvalid = 1'b0;
+    axi_wvalid  = 1'b0;
+    axi_arvalid = 1'b0;
+    if (is_write) begin
+      if (axi_awready !== 1'b0 || axi_wready !== 1'b0) begin
+        fail($sformatf("%s: write ready held longer than one scan_clk cycle", name));
+      end
+      if (axi_bvalid !== 1'b1) fail($sformatf("%s: no write response one scan_clk cycle after acceptance", name));
+      response = axi_bresp;
+      axi_bready = 1'b1;
+    end
+    else begin
+      if (axi_arready !== 1'b0) fail($sformatf("%s: read ready held longer than one scan_clk cycle", name));
+      if (axi_rvalid !== 1'b1) fail($sformatf("%s: no read response one scan_clk cycle after acceptance", name));
+      response  = axi_rresp;
+      read_data = axi_rdata;
+      axi_rready = 1'b1;
+    end
+    @(negedge scan_clk);
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    if (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0) fail($sformatf("%s: AXI response not taken on scan_clk", name));
+  endtask
+
+  // A write waits through cfg_rst_n, then registers are written and read
+  // back on scan_clk
+  task automatic scan_clock_access();
+    logic [31:0] value;
+    logic [1:0]  response;
+    logic [10:0] hop;
+
+    hop = fresh_hop();
+    axi_awaddr  = hop_address(2);
+    axi_wdata   = 32'(hop);
+    axi_wstrb   = 4'hF;
+    axi_awvalid = 1'b1;
+    axi_wvalid  = 1'b1;
+    repeat (6) begin
+      @(negedge scan_clk);
+      if (axi_awready || axi_wready || axi_bvalid || axi_arready || axi_rvalid) begin
+        fail($sformatf("%s: AXI ready or valid high during cfg_rst_n on scan_clk", name));
+      end
+    end
+    #(0.1ns);
+    cfg_rst_n = 1'b1;
+
+    scan_handshake(1, hop_address(2), 32'(hop), value, response);
+    if (response !== RESP_OKAY) fail($sformatf("%s: HOP[2] write on scan_clk answered %b", name, response));
+    scan_handshake(0, REG_ID, '0, value, response);
+    if (response !== RESP_OKAY || value !== ID_VALUE) fail($sformatf("%s: ID on scan_clk reads %08h (%b)", name, value, response));
+    scan_handshake(0, hop_address(2), '0, value, response);
+    if (value !== 32'(hop)) fail($sformatf("%s: HOP[2] on scan_clk reads %08h, expected %08h", name, value, 32'(hop)));
+    scan_handshake(1, REG_IRQ_EN, 32'h0000_0A5C, value, response);
+    scan_handshake(0, REG_IRQ_EN, '0, value, response);
+    if (value !== 32'h0000_0A5C) fail($sformatf("%s: IRQ_EN on scan_clk reads %08h, expected 00000a5c", name, value));
+    scan_handshake(0, 12'h01C, '0, value, response);
+    if (response !== RESP_SLVERR || value !== 32'h0) fail($sformatf("%s: unmapped read on scan_clk gave %08h (%b)", name, value, response));
+  endtask
+
+  // ==========================================================================
   // Throughput
   // ==========================================================================
 
@@ -2045,6 +2208,8 @@ module tb_adapter_agent
     checkpoint("link back");
 
     fifo_overflow();
+    working_register_phase();
+    last_beat_phase();
   endtask
 
   // With every stream stopped and INGRESS_ON clear the ingress gate closes
@@ -2075,6 +2240,102 @@ module tb_adapter_agent
     traffic(10);
     wait_delivered();
     checkpoint("after FIFO overflow");
+  endtask
+
+  // New HOP and LEN values written while the streams run. Their packets,
+  // the last short ones of the drain included, keep the working copies.
+  task automatic working_register_phase();
+    int lengths [4];
+    if (copy_index == 0) lengths = '{100, 200, 36, 248};
+    else lengths = '{120, 44, 252, 16};
+    for (int s = 0; s < STREAM_COUNT; s++) begin
+      config_hop[s]    = fresh_hop();
+      config_length[s] = lengths[s];
+      write_register(hop_address(s), 32'(config_hop[s]));
+      write_register(length_address(s), 32'(lengths[s]));
+    end
+    traffic(8);
+    wait_delivered();
+    checkpoint("HOP and LEN written while running");
+    set_enables(4'h0);
+    traffic(2);
+    wait_delivered();
+    checkpoint("drained after HOP and LEN writes");
+    set_enables(4'hF);
+    traffic(8);
+    wait_delivered();
+    checkpoint("restarted with the new HOP and LEN");
+    stop_all("working registers");
+  endtask
+
+  // Payloads whose last beat holds 4, 8, 12 and 16 bytes, with pkt_ready
+  // held low long enough to fill every descriptor. Copy 0 has short
+  // payloads of all four sizes and must pair each with every descriptor.
+  task automatic last_beat_phase();
+    int lengths [4];
+    clear_counters();
+    if (copy_index == 0) begin
+      lengths = '{4, 8, 12, 16};
+      make_table(3, 4, 6, 8);
+    end
+    else begin
+      lengths = '{256, 252, 20, 24};
+      make_table(20, 20, 6, 6);
+    end
+    for (int s = 0; s < STREAM_COUNT; s++) configure_stream(s, lengths[s]);
+    program_table();
+    request_load();
+    traffic(1);
+    clear_descriptor_coverage();
+    set_enables(4'hF);
+    ready_mode = READY_LOW;
+    traffic(4);
+    ready_mode = READY_HIGH;
+    traffic(4);
+    ready_mode = READY_LOW;
+    traffic(4);
+    ready_mode    = READY_RANDOM;
+    ready_percent = 30;
+    traffic(14);
+    ready_mode = READY_BURSTS;
+    traffic(30);
+    ready_mode = READY_HIGH;
+    wait_delivered();
+    report_descriptor_coverage();
+    stop_all("last beat sizes");
+  endtask
+
+  // Drops among packets of 4 to 12 bytes, so that a packet and the first
+  // word after a drop share one line
+  task automatic short_packet_phase();
+    int lengths [4];
+    if (copy_index == 0) lengths = '{8, 4, 12, 4};
+    else lengths = '{12, 8, 4, 8};
+    clear_counters();
+    clear_irq(12'hFFF);
+    clear_drop_coverage();
+    for (int s = 0; s < STREAM_COUNT; s++) configure_stream(s, lengths[s]);
+    set_enables(4'hF);
+    ready_mode = READY_LOW;
+    traffic(16);
+    ready_mode    = READY_RANDOM;
+    ready_percent = 30;
+    traffic(12);
+    ready_mode = READY_TOGGLE;
+    traffic(12);
+    ready_mode = READY_LOW;
+    traffic(8);
+    ready_mode = READY_HIGH;
+    wait_cycles(2000);
+    traffic(4);
+    wait_delivered();
+    for (int s = 0; s < STREAM_COUNT; s++) begin
+      $display("BENCH NOTE %s: short packets of stream %0d, drops at word positions %b", name, s, enc_drop_positions[s]);
+      if (enc_drop_positions[s][3:1] == 3'b000) begin
+        fail($sformatf("%s: stream %0d had no drop after word 0 of a line", name, s));
+      end
+    end
+    finish_encoded("short packets");
   endtask
 
   task automatic swap_scenario();
@@ -2301,6 +2562,36 @@ module tb_adapter_agent
 
     overflow_phase();
     discontinuity_phase();
+    short_packet_phase();
+    lock_loss_together();
+  endtask
+
+  // Lanes that leave block lock in the same cycle each count in CNT_LOCK
+  task automatic lock_loss_together();
+    logic [3:0] lanes;
+    settle();
+    write_register(REG_CNT_LOCK, 32'h0);
+    lock_expect = 0;
+    for (int cycle = 0; cycle < 79; cycle++) begin
+      lanes = '0;
+      for (int lane = 0; lane < 4; lane++) lanes[lane] = (cycle >= 16*lane) && (cycle <= 16*lane + 30);
+      enqueue_bad_headers(lanes);
+    end
+    model.link_loss();
+    lock_expect += 4;
+    irq_expect[IRQ_LOCK_LOSS] = 1'b1;
+    enqueue_bad_headers(4'b1111);
+    enqueue_fill(64);
+    quiet_status(4'b1111, "lanes relocked together");
+    enqueue_fill(8);
+    repeat (16) enqueue_bad_headers(4'b1111);
+    enqueue_fill(10);
+    model.link_loss();
+    lock_expect += 4;
+    quiet_status(4'b0000, "lanes out of lock in one cycle");
+    enqueue_fill(70);
+    quiet_status(4'b1111, "relocked at the end");
+    enqueue_scrambler_reset();
   endtask
 
   // ==========================================================================
@@ -2405,6 +2696,8 @@ module tb_adapter_agent
         CMD_ERRORS:          errors_scenario();
         CMD_SATURATE_INPUT:  saturate_input(command_argument0, command_argument1);
         CMD_SATURATE_OUTPUT: saturate_output(command_argument0);
+        CMD_TEST_MODE:       enter_test_mode();
+        CMD_SCAN_ACCESS:     scan_clock_access();
         default:             fail($sformatf("%s: unknown step %0d", name, command));
       endcase
       commands_done++;

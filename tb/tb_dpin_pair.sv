@@ -18,9 +18,12 @@ module tb_dpin_pair;
   string test_name;
   bit    run_complete = 0;
 
+  bit    core_clock_enable = 1;
+
   initial begin
     wait (period_ps > 0);
     forever begin
+      wait (core_clock_enable);
       /* verilator lint_off ZERODLY */
       #((period_ps / 2) * 1ps) core_clk = 1'b1;
       #((period_ps - period_ps / 2) * 1ps) core_clk = 1'b0;
@@ -106,6 +109,16 @@ module tb_dpin_pair;
   logic         a1_status_irq;
   logic         a1_status_link_up;
 
+  bit scan_clock_enable = 0;
+
+  initial begin
+    forever begin
+      wait (scan_clock_enable);
+      #(5ns) scan_clk = 1'b1;
+      #(5ns) scan_clk = 1'b0;
+    end
+  end
+
   dpin_pair dut (.*);
 
   // ==========================================================================
@@ -116,6 +129,7 @@ module tb_dpin_pair;
     .copy_index     (0),
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
+    .scan_clk       (scan_clk),
     .rx_clk         (a0_rx_clk),
     .rx_rst_n       (a0_rx_rst_n),
     .rx_valid       (a0_rx_valid),
@@ -153,6 +167,7 @@ module tb_dpin_pair;
     .copy_index     (1),
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
+    .scan_clk       (scan_clk),
     .rx_clk         (a1_rx_clk),
     .rx_rst_n       (a1_rx_rst_n),
     .rx_valid       (a1_rx_valid),
@@ -267,6 +282,27 @@ module tb_dpin_pair;
     both(CMD_FINISH, 0, 0, "workload");
   endtask
 
+  // Every clock but scan_clk is stopped before the multiplexers switch
+  task automatic run_scan_clock();
+    both(CMD_TEST_MODE);
+    core_rst_n = 1'b0;
+    wait_cycles(4);
+    core_clock_enable = 0;
+    wait (core_clk === 1'b0);
+    #(1ns);
+    test_mode = 1'b1;
+    scan_en   = 1'b0;
+    #(1ns);
+    scan_clock_enable = 1;
+    repeat (8) @(negedge scan_clk);
+    #(0.1ns);
+    core_rst_n = 1'b1;
+    repeat (2) @(negedge scan_clk);
+    both(CMD_SCAN_ACCESS);
+    repeat (4) @(negedge scan_clk);
+    scan_clock_enable = 0;
+  endtask
+
   task automatic run_saturation();
     real in_figure;
     real out_figure;
@@ -282,6 +318,7 @@ module tb_dpin_pair;
                      agent0.in_figure, agent1.in_figure, agent0.out_figure, agent1.out_figure));
     end
     both(CMD_FINISH, 0, 0, "saturation");
+    run_scan_clock();
   endtask
 
   task automatic run_reset_rx();
@@ -426,7 +463,7 @@ module tb_dpin_pair;
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
 
-    wait_cycles(20);
+    if (core_clock_enable) wait_cycles(20);
     run_complete = 1;
     $finish;
   end

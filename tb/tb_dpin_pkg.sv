@@ -72,7 +72,9 @@ package tb_dpin_pkg;
     CMD_CHECK_ACTIVE,
     CMD_ERRORS,
     CMD_SATURATE_INPUT,
-    CMD_SATURATE_OUTPUT
+    CMD_SATURATE_OUTPUT,
+    CMD_TEST_MODE,
+    CMD_SCAN_ACCESS
   } command_e;
   localparam int DEFAULT_LENGTH = 252;
 
