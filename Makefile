@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : lint, bench and the dpin_adapter flow to placement
+# Makefile : lint, bench and the dpin_adapter flow to sign-off
 # ============================================================================
 
 ROOT      := $(CURDIR)
@@ -32,7 +32,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(abspath $(RTL_FILES))" \
        SDC_FILE=$(abspath $(SDC_FILE)) $(FLOW_ARGS)
 
-.PHONY: all ci lint bench synth floorplan place place-gate check-place check-place-cases timing image clean-flow
+.PHONY: all ci test lint bench synth floorplan place place-gate check-place check-place-cases timing image clean-flow \
+        cts grt route final gds views measure signoff-adapter signoff image-routed measure-cases
 
 all: lint bench place check-place check-place-cases timing
 
@@ -103,6 +104,126 @@ place-gate:
 	@! sed -n '/^place gate: reading/,$$p' $(LOGS)/3_9_place_gate.log | grep '^\[WARNING STA-'
 	@grep -q '^place gate: pass' $(LOGS)/3_9_place_gate.log
 
+# ----------------------------------------------------------------------------
+# Clock tree to GDS
+# ----------------------------------------------------------------------------
+
+# From the tree on, the flow reads backend.mk, which includes config.mk. A
+# change to the back-end settings then reruns nothing before the tree.
+BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+          DESIGN_CONFIG=$(ROOT)/flow/dpin_adapter/backend.mk \
+          WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) \
+          DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(abspath $(RTL_FILES))" \
+          SDC_FILE=$(abspath $(SDC_FILE)) $(FLOW_ARGS)
+
+BACKEND_FILES = $(HOOKS)/config.mk $(HOOKS)/backend.mk $(HOOKS)/sdc_after_tree.tcl $(SDC_FILE)
+
+# One-corner session on a saved database
+# $(1) script, $(2) log stem, $(3) corner, $(4) more variables
+define one_corner
+$(BACKEND) run RUN_SCRIPT=$(ROOT)/$(1) RUN_LOG_NAME_STEM=$(2) CORNERS=$(3) $(4)
+endef
+
+# The tree, then hold repair in one-corner sessions: functional mode at the
+# fast corner, shift mode at the fast and slow corners, and functional mode
+# at the slow corner, which also repairs setup again.
+HOLD_STEPS = 4_1_cts:4_2_func_fast:func:fast 4_2_func_fast:4_3_shift_fast:shift:fast \
+             4_3_shift_fast:4_4_shift_slow:shift:slow 4_4_shift_slow:4_cts:func:slow
+
+cts: place
+	$(call stage,cts,$(BACKEND_FILES) $(HOOKS)/cts_prepare.tcl $(HOOKS)/cts_finish.tcl \
+	  $(HOOKS)/cts_hold.tcl constraints/dpin_adapter_shift.sdc,$(RESULTS)/4_cts.odb,\
+	  rm -f $(RESULTS)/4_cts.odb && $(BACKEND) do-4_1_cts \
+	  && for step in $(HOLD_STEPS); do \
+	       IFS=: read -r input output mode corner <<< "$$step"; \
+	       sdc=$(abspath $(SDC_FILE)); \
+	       [ $$mode = shift ] && sdc=$(ROOT)/constraints/dpin_adapter_shift.sdc; \
+	       $(call one_corner,$(HOOKS)/cts_hold.tcl,$${output}_hold,$$corner,\
+	         DPIN_HOLD_MODE=$$mode DPIN_HOLD_SDC=$$sdc \
+	         DPIN_HOLD_INPUT=$(RESULTS)/$$input.odb DPIN_HOLD_OUTPUT=$(RESULTS)/$$output.odb) \
+	       && grep -q "^cts hold: $$mode $$corner done" $(LOGS)/$${output}_hold.log || exit 1; \
+	     done,place)
+
+grt: cts
+	$(call stage,grt,$(BACKEND_FILES) $(HOOKS)/grt_prepare.tcl,$(RESULTS)/5_1_grt.odb,\
+	  $(BACKEND) do-5_1_grt,cts)
+
+route: grt
+	$(call stage,route,$(BACKEND_FILES),$(RESULTS)/5_route.odb,\
+	  $(BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,grt)
+
+# The stock report reads one SPEF for both corners. final_timing.tcl reads
+# it for the loaded corner, one corner a session.
+final: route
+	$(call stage,final,$(BACKEND_FILES) $(HOOKS)/layer_rc.tcl $(HOOKS)/final_timing.tcl,$(REPORTS)/6_timing_fast.rpt,\
+	  $(BACKEND) do-finish \
+	  && $(call one_corner,$(HOOKS)/final_timing.tcl,6_9_timing_slow,slow) \
+	  && $(call one_corner,$(HOOKS)/final_timing.tcl,6_9_timing_fast,fast),route)
+
+gds: final
+	$(call stage,gds,$(BACKEND_FILES),$(RESULTS)/6_final.gds,\
+	  $(BACKEND) do-gds,final)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF := $(ROOT)/build/handoff/dpin_adapter
+
+# Liberty at SS, TT and FF, each in a session with that corner alone, and the
+# abstract from the SS session. The SPEF is the same at every corner, because
+# the kit has one set of extraction rules.
+views: gds
+	$(call stage,views,$(BACKEND_FILES) $(HOOKS)/views.tcl constraints/dpin_adapter_shift.sdc,$(HANDOFF)/dpin_adapter_ff.lib,\
+	  mkdir -p $(HANDOFF) \
+	  && $(call one_corner,$(HOOKS)/views.tcl,7_views_slow,slow,DPIN_HANDOFF=$(HANDOFF)) \
+	  && $(call one_corner,$(HOOKS)/views.tcl,7_views_typ,typ,DPIN_HANDOFF=$(HANDOFF)) \
+	  && $(call one_corner,$(HOOKS)/views.tcl,7_views_fast,fast,DPIN_HANDOFF=$(HANDOFF)) \
+	  && grep -q '^views: fast done' $(LOGS)/7_views_fast.log \
+	  && cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(HANDOFF)/ \
+	  && for corner in ss tt ff; do cp $(RESULTS)/6_final.spef $(HANDOFF)/dpin_adapter_$$corner.spef; done \
+	  && cp constraints/dpin_adapter.sdc constraints/dpin_adapter_shift.sdc $(HANDOFF)/,gds)
+
+# ----------------------------------------------------------------------------
+# Measurements and sign-off
+# ----------------------------------------------------------------------------
+
+MEASURES = clock_table gating_share vt_mix utilization scan_shift
+
+# Every script runs each time, and the target fails if any of them does.
+measure: gds
+	@failed=""; \
+	for script in $(MEASURES); do \
+	  scripts/$$script || failed="$$failed $$script"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "measure: FAIL$$failed"; exit 1; fi; \
+	echo "measure: every script passed"
+
+# Each script must fail on its bad input, with the miss named. The cases
+# write under build/measure/cases, apart from the real results.
+CASE_OUT = MEASURE_OUT=build/measure/cases
+
+measure-cases: gds
+	! $(CASE_OUT) scripts/clock_table --settings tests/cases/clock_table_skew_20.conf
+	! $(CASE_OUT) scripts/gating_share --settings tests/cases/gating_share_minimum_99.conf
+	! $(CASE_OUT) scripts/vt_mix --settings tests/cases/vt_mix_limit_20.conf
+	! $(CASE_OUT) scripts/utilization --settings tests/cases/utilization_tolerance_half.conf
+	$(CASE_OUT) tests/cases/scan_shift_cut_chain.sh
+	@echo "measure-cases: every bad input was rejected"
+
+SIGNOFF_FILES = signoff/dpin_adapter.toml signoff/dpin_adapter.limits.toml signoff/pending \
+                designs/dpin_adapter.json constraints/dpin_adapter.sdc constraints/dpin_adapter_shift.sdc \
+                $(wildcard rtl/*.sv tb/*.sv tb/*.sh tb/pending model/*.sv sim/*.sv)
+
+# The full run, both modes, every check. It reads the RTL and bench that
+# designs/dpin_adapter.json names, whatever RTL_FILES the layout was built
+# from.
+signoff-adapter: gds
+	$(call stage,signoff,$(SIGNOFF_FILES),$(ROOT)/build/signoff/dpin_adapter_full/report.json,\
+	  signoff run signoff/dpin_adapter.toml --out build/signoff/dpin_adapter_full,gds)
+
+signoff: gds views measure signoff-adapter
+
 check-place: place
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/check_place.py RUN_LOG_NAME_STEM=3_9_check_place \
 	  DPIN_CHECK_CONFIG=$(ROOT)/$(HOOKS)/config.mk DPIN_CHECK_ODB=$(RESULTS)/3_place.odb
@@ -132,5 +253,16 @@ image: place
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/$(HOOKS)/image.tcl RUN_LOG_NAME_STEM=3_9_image \
 	  DPIN_IMAGE=$(ROOT)/runs/placed.png OR_ARGS=-gui
 
+image-routed: gds
+	klayout -zz -rd gds=$(RESULTS)/6_final.gds -rd png=$(ROOT)/runs/routed.png \
+	  -r $(HOOKS)/routed_image.py
+
 clean-flow:
 	rm -rf $(WORK_HOME)/*/asap7/dpin_adapter/$(VARIANT) $(STAMPS)
+
+# The test command that CI runs
+test:
+	bash scripts/test.sh
+
+# The top level's targets
+-include flow/dpin_pair/pair.mk

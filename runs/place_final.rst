@@ -1,6 +1,6 @@
-==============================
+================================
 Run place-5: placed dpin_adapter
-==============================
+================================
 
 1. Change
 =========

@@ -1,6 +1,6 @@
-==============================================
+===============================================
 Run place-3 and place-4: first legal placements
-==============================================
+===============================================
 
 1. Change
 =========
@@ -64,15 +64,15 @@ inwards to 14 um.
 
 The table compares place-4 with the rules that changed.
 
-=============================== ============== =======================
-Check                           Place-4        After the fixes
-=============================== ============== =======================
+=============================== =============== =======================
+Check                           Place-4         After the fixes
+=============================== =============== =======================
 end caps outside rows           1,748 (place-3) 0
-unconnected supply pins         14             see ``runs.rst``
-flow SDC, crossing bound        all core paths ``u_stage1/D`` only
-packet buffer to east edge      9.95 um        14 um or more
-SI pins without a constraint    16             16, open in the SDC
-=============================== ============== =======================
+unconnected supply pins         14              see ``runs.rst``
+flow SDC, crossing bound        all core paths  ``u_stage1/D`` only
+packet buffer to east edge      9.95 um         14 um or more
+SI pins without a constraint    16              16, open in the SDC
+=============================== =============== =======================
 
 4. Open
 =======

@@ -31,7 +31,9 @@ ideal clocks.
 Figure                              Value
 =================================== ================================
 placed cells, without taps          47,555 (4,946 taps and end caps)
-cell area                           6,630 um2 (macros 3,933 um2)
+core                                199.80 x 99.63 um (19,906 um2)
+synthesized area                    6,394 um2 of cells, 3,933 um2 of macros
+placed cell area                    6,630 um2
 utilization                         53.1% placed, 52.3% at the start
 SLVT share of placed cells          27.6% (13,114 cells)
 scan chains                         20, of 195 to 465 flip-flops

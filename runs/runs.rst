@@ -1,14 +1,16 @@
-=====================
+======================
 dpin_adapter flow runs
-=====================
+======================
 
 1. Runs
 =======
 
 Every run below used flow files that were not yet committed. Timing is at
-the slow corner for setup and the fast corner for hold, on placement
-parasitics with ideal clocks. Routing has not been run, so there is no DRC
-count. Overflow is the global placer's routing estimate.
+the slow corner for setup and the fast corner for hold. Up to placement it
+is on placement parasitics with ideal clocks and overflow is the global
+placer's estimate. For routed runs it is on extracted parasitics, read for
+one corner a session, overflow is global route's, and DRC counts the
+detailed router's markers.
 
 ========= ============= ================ ========= ====== ======== ========= ===== ========== ======
 Run       Commit        Stage reached    WNS (ps)  TNS    Hold     Overflow  DRC   Area (um2) Cells
@@ -19,10 +21,24 @@ place-2   uncommitted   3_1 (GPL-0301)   n/a       n/a    n/a      n/a       n/a
 place-3   uncommitted   3_5 (DPL-0033)   n/a       n/a    n/a      n/a       n/a   n/a        n/a
 place-4   uncommitted   3_5, gate failed +102.2    0      n/a      n/a       n/a   5,293      41,547
 place-5   uncommitted   3_5, gate failed +164.8    0      -12.6    1.75%     n/a   5,281      36,655
+place-6   uncommitted   3_5, gate passed n/a       n/a    n/a      n/a       n/a   5,281      36,655
+cts-1..7  uncommitted   4_1 (scratch)    n/a       n/a    n/a      n/a       n/a   n/a        n/a
+place-7   906d55f       3_5, gate passed +137.2    0      -11.3    n/a       n/a   5,617      39,160
+full-1    906d55f       5_2, stopped     n/a       n/a    n/a      0         n/a   n/a        n/a
+full-2    906d55f       6_final, GDS     +41.1     0      -4.4     0         0     5,935      41,718
+full-3    620c1c6       6_final, GDS     +13.7     0      +10.6    0         0     7,446      54,896
+place-v2  1caed9d       3_5, gate passed +145.6    0      -8.9     n/a       n/a   6,630      47,555
 ========= ============= ================ ========= ====== ======== ========= ===== ========== ======
 
 Cells of synth-1 are all standard cells of the netlist. Cells of place-4
-include taps and end caps, and those of place-5 exclude them (4,730).
+include taps and end caps, and those of place-5 and later exclude them, and
+fill and decaps too. Place-6 was placed from the RTL in the working tree
+while it was being edited. Place-7 and full-1 and full-2 were built from the
+RTL of commit 906d55f, and full-3 from commit 620c1c6 with its 20 scan
+chains. The cts runs were made in a scratch variant on place-6, and cts-1
+and cts-2 stopped in hold repair (RSZ-0060). Full-3 has no setup or hold
+miss in the flow's own report, while sign-off finds shift-mode hold misses
+(``signoff_full.rst``).
 
 2. Records
 ==========
@@ -34,5 +50,10 @@ The runs that decided something are described in these records:
 * ``place_gate.rst``: the place gate's first findings and their fixes (place-3 and place-4).
 * ``place_final.rst``: the placed block, its timing and what is not checked (place-5).
 * ``check_place_cases.rst``: the two bad cases that ``check_place`` must reject.
+* ``cts_tree.rst``: the clock tree, its hold repair and the ``cfg_clk`` balance (cts-1 to 7, full-2).
+* ``route_full.rst``: routing to GDS and the flow faults found by sign-off (full-1 to 3).
+* ``measure.rst``: the block's measurement scripts, their results and bad cases (full-2, full-3).
+* ``signoff_full.rst``: the full sign-off runs, their verdicts and open items (full-2, full-3).
 
-The layout of place-5 is in ``placed.png``.
+The layout of the latest placement is in ``placed.png``, and the routed
+layout of full-3 (M2 to M7) is in ``routed.png``.

@@ -1,6 +1,6 @@
-================================
+==================================
 Run synth-1: cells by stream count
-================================
+==================================
 
 1. Purpose
 ==========

@@ -113,7 +113,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export DPIN_FLOW_DIR          = $(DPIN_FLOW)
 export DPIN_SDC               = $(SDC_FILE)
 export POST_CTS_TCL           = $(DPIN_FLOW)/post_cts.tcl
-export PRE_GLOBAL_ROUTE_TCL   = $(DPIN_FLOW)/sdc_after_tree.tcl
+# The block's hook hands on the source SDC with the tree flag set
+export DPIN_SDC_FILE          = $(SDC_FILE)
+export PRE_GLOBAL_ROUTE_TCL   = $(DPIN_ROOT)/flow/dpin_adapter/sdc_after_tree.tcl
 
 # LVT buffers and small clusters, as in the block. No non-default rule,
 # because repair after the tree stops on it (ODB-0445).

@@ -107,7 +107,7 @@ pair-place: pair-floorplan
 	  $(PAIR_ORFS) do-place,floorplan)
 
 pair-cts: pair-place
-	$(call pair_stage,cts,$(PAIR_FLOW)/post_cts.tcl $(PAIR_FLOW)/sdc_after_tree.tcl $(PAIR_SDC),$(PAIR_RESULTS)/4_cts.odb,\
+	$(call pair_stage,cts,$(PAIR_FLOW)/post_cts.tcl flow/dpin_adapter/sdc_after_tree.tcl $(PAIR_SDC),$(PAIR_RESULTS)/4_cts.odb,\
 	  $(PAIR_ORFS) do-cts,place)
 
 pair-route: pair-cts

@@ -1,0 +1,55 @@
+# ============================================================================
+# cts_hold.tcl : hold repair after the tree, one corner a session
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(DPIN_FLOW_DIR)/sdc_after_tree.tcl
+
+set corner $::env(CORNERS)
+set mode   $::env(DPIN_HOLD_MODE)
+if { [llength $corner] != 1 } {
+  utl::error FLW 930 "hold is repaired with exactly one corner loaded, got '$corner'"
+}
+
+read_db $::env(DPIN_HOLD_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(DPIN_HOLD_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# In shift mode every root multiplexer passes scan_clk, so the cfg_clk
+# leaves, which no longer wait for the divider, come about 100 ps before the
+# core_clk ones. OpenSTA passes no edge through a clock gate whose SE is held
+# at 1, so scan_en is left free here and the gated registers stay clocked.
+if { $mode eq "shift" } {
+  unset_case_analysis [get_ports scan_en]
+}
+estimate_parasitics -placement
+
+# The SRAM inputs need about 50 ps of hold each, five buffers an input, so
+# the kit's hold cells are freed here and the buffer limit is raised. Routing
+# took up to 14 ps of hold from the SRAM inputs at the fast corner, hence the
+# 20 ps margin there.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set margin [expr {$corner eq "fast" ? 20 : 10}]
+repair_timing -hold -hold_margin $margin -max_buffer_percent 40 -verbose
+
+# No session but the functional one at the slow corner sees what the others'
+# buffers cost in setup, so it repairs setup once more after hold.
+if { $mode eq "func" && $corner eq "slow" } {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+set hold  [expr {1e12 * [sta::worst_slack_cmd min]}]
+set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
+puts [format "cts hold: %s mode, %s corner, hold WNS %.1f ps, setup WNS %.1f ps" $mode $corner $hold $setup]
+
+write_db $::env(DPIN_HOLD_OUTPUT)
+orfs_write_sdc [file rootname $::env(DPIN_HOLD_OUTPUT)].sdc
+puts "cts hold: $mode $corner done"

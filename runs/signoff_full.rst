@@ -1,0 +1,92 @@
+===================================
+dpin_adapter sign-off, both modes
+===================================
+
+1. Runs
+=======
+
+Two full runs of ``signoff run signoff/dpin_adapter.toml`` were made. The
+trial run judged full-2 from a copy of its results (``-D results=...``),
+while full-3 was being built. The recorded run judges full-3 through
+``make signoff-adapter`` and writes to ``build/signoff/dpin_adapter_full``.
+
+2. Trial on full-2
+==================
+
+Full-2 was built from the RTL of commit 906d55f, which the bench and the
+RTL check no longer match, so its ``gatesim`` and ``rtl`` failures say
+nothing about the layout. The verdict and the failures that concern the
+flow are below.
+
+.. code-block:: text
+
+   SIGNOFF FAIL dpin_adapter (not signed off): 22 passed; failed: gatesim, rtl, structure, ir, slack, electrical, record
+   fail hold/func/FF: -0.004384 ns, g_stream[2].u_accumulator/line_data[14]$_SDFFE_PP0P_/QN to g_stream[2].u_stream_buffer/g_half[0].u_sram/u_macro/wdata_in[14]; 14 of 14076 endpoints miss
+   fail hold/shift/SS: -0.10408 ns, u_rx_fifo/request_flag$_SDFFE_PP1P_/QN to u_rx_fifo/u_request_sync/u_stage1/D; 381 of 14116 endpoints miss
+   fail output_hold/shift/SS: -0.000839 ns, u_axi_slave/axi_rdata[30]$_SDFFE_PP0P_/QN to axi_rdata[30]; 10 of 193 endpoints miss
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_clk
+   fail constant_output: 2 constant outputs not listed under [[allow]]: axi_bresp[0], axi_rresp[0]
+   fail unread_input: 24 unread inputs not listed under [[allow]]: axi_araddr[0], axi_araddr[1], axi_awaddr[0], axi_awaddr[1], axi_wdata[12] and 19 more
+   drop/VDD | 3.5061 % (at most 0.8), 24.5 mV at u_rx_fifo/g_lane[3].u_sram/u_macro (39.712, 16.08)
+   run | runs/signoff.csv has no row for dpin_adapter: run once with --record, and commit it
+
+The hold and port-buffer failures were faults of the flow and are corrected
+in full-3 (``route_full.rst``). The unread inputs and constant outputs are
+the AXI slave's by design: addresses are word aligned, no register field
+lies above bit 11 of the write data, and the slave answers OKAY or SLVERR
+only. They are listed under ``[[allow]]`` with those reasons. Clocks,
+constraints, exceptions, crossings, equivalence, routing, DRC, LVS and
+power passed.
+
+3. Recorded run on full-3
+=========================
+
+Full-3 is built from commit 620c1c6. The run was made with the rows of
+``signoff/pending`` still empty, so its verdict is FAIL. Every failure now
+has a row there, with its figure.
+
+.. code-block:: text
+
+   SIGNOFF FAIL dpin_adapter (not signed off): 22 passed; failed: bench, gatesim, rtl, ir, slack, electrical, record
+   fail clock/scan_clk: period_ns is null; the runs applied 10.0 ns
+   fail final/test=workload: fails from seed2: BENCH ERROR at 104.673 ns: copy 0: IRQ after reset reads 00000100, expected 00000000
+   registers | 1108 of 7242 registers' next states differ from the RTL
+   fail drop/VDD: 4.0777 % (at most 0.8), 28.5 mV at g_stream[1].u_stream_buffer/g_half[0].u_sram/u_macro (120.28, 87.696)
+   fail hold/shift/SS: -0.052103 ns, scan_in[13] to u_transport_port/skid_head[60]$_SDFFE_PP0P_/SI; 16 of 15780 endpoints miss
+   fail output_hold/shift/SS: -0.013303 ns, u_axi_slave/axi_rdata[28]$_SDFFE_PP0P_/QN to axi_rdata[28]; 25 of 197 endpoints miss
+   fail slew/func/SS: 54 pins over; worst u_rx_fifo/_2621_/A1 0.3481 ns (at most 0.32)
+   run | runs/signoff.csv has no row for dpin_adapter: run once with --record, and commit it
+
+The main figures are given below.
+
+=================================== ==========================
+Figure                              Full-3
+=================================== ==========================
+setup slack, func, SS               +12.8 ps
+hold slack, func, FF                +10.6 ps
+hold slack, shift, SS               -52.1 ps
+clock latency / skew / port skew    362 / 307 / 151 ps
+clock pin slew, TT                  48.1 ps
+power / IR drop                     115.5 mW / 4.08%
+placed cells / cell area            54,896 / 7,446 um2
+router markers, DRC, LVS            0, pass, pass
+=================================== ==========================
+
+The functional timing passes at every corner, and so do clocks,
+constraints, exceptions, crossings, equivalence, structure, routing, DRC,
+LVS, power, coverage, mutants and the goals (16 bytes per cycle in and
+out). Of the failures, the shift-mode hold misses and the slew misses are
+the layout's own and need an ECO on the routed database. The IR drop needs
+a denser grid over the SRAMs, which changes the floorplan. The bench's
+``scan_clk`` period belongs in ``designs/dpin_adapter.json``. The
+``gatesim`` failure of the final netlist from one random start and the
+``rtl`` difference were not explained. Equivalence of the final netlist
+with the synthesized one passes, which places the ``rtl`` difference
+before the back end.
+
+4. Not run
+==========
+
+A run with the pending rows in place, which would give the verdict OPEN if
+nothing else changed, was not made. The signoff figures were not recorded
+(``--record``).
