@@ -209,3 +209,27 @@ The split of the IR budget is fixed, but the bump pitch is not. It is chosen
 from the first IR run of ``dpin_pair`` and then stated in the datasheet.
 Until then the top's 1.7% share rests on the review's extrapolation from a
 single case of the PDK.
+
+5. State of the covers
+======================
+
+The table below gives the state of each cover at the RTL freeze (commit
+1caed9d) and the routed block of run full-3. The ten testbench runs pass,
+and the top's and the block's mutation checks pass.
+
+============ ======================================================= ========
+Case         Figure or result                                        State
+============ ======================================================= ========
+DR-1 to DR-6 every named run passes                                  closed
+DR-7         worst slot latency 7 cycles (``scripts/latency.sh``)     closed
+DR-8         AXI edge assertion in every run; top timing and flat    open
+             timing not yet run on routed views of both levels
+DR-9         ``core_clk`` skew 44 ps, ``cfg_clk`` mean 8 ps from the  closed
+             ``core_clk`` mean, at SS (``scripts/clock_table``)
+DR-10        ``ready_toggle`` passes; top sign-off not yet run        open
+DR-11        block routed with no overflow; hold buffers by macro    open
+             not yet recorded
+DR-12        superseded by R2-2                                      closed
+DR-13        block drop 4.08% against its 0.8% share; top not run    open
+R2-1 to R2-6 every named run passes                                  closed
+============ ======================================================= ========
