@@ -24,9 +24,12 @@ and runs the sign-off tool on both levels: `lock`, `design`, `bench`,
 `coverage` and `mutants`, and `--early` on the placed block and on the
 top's synthesized netlist.
 
+In a clean clone of commit 9cbe38c the command passed all six steps in 31
+minutes on this machine.
+
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 full sign-off and the project's own measurement scripts. It takes hours and
-runs outside CI.
+runs outside CI, and it has not yet been run end to end.
 
 ## Tools
 
@@ -62,8 +65,8 @@ is that of the RTL freeze below.
 | Routing, DRC, LVS | clean | 0 markers, pass, pass | sign-off, full-3, 620c1c6 | met |
 | Scan chains flushed | every chain | 20 of 20 | `scripts/scan_shift`, full-3, 620c1c6 | met |
 | Control outputs after reset, four-state | none unknown | none unknown | `scripts/reset_xcheck.sh`, 1caed9d | met |
-| Line and branch coverage | at least 90% | passed | sign-off `coverage`, CI_COMMIT | met |
-| Mutants caught, all / control | 85% / 70% | CI_MUTANTS | sign-off `mutants`, CI_COMMIT | met |
+| Line and branch coverage | at least 90% | 99.5% / 98.8% | sign-off `coverage` in CI, 9cbe38c | met |
+| Mutants caught, all / control | 85% / 70% | top 93.3% / 100%, block 93.3% / 85% | sign-off `mutants` in CI, 9cbe38c | met |
 
 `NUM_STREAMS` is 4. The first synthesis gave 29,256 cells for 2 streams,
 34,607 for 3 and 39,860 for 4 (`runs/synth_streams.rst`), and the placed
@@ -91,6 +94,9 @@ and routed on the block's clock-tree views (`runs/pair_early.rst`) but has
 no GDS and no full sign-off run yet, so the flat timing script has only been
 run for its mechanics. The block's shift-mode timing and slew need an ECO
 on the routed database, and the IR drop needs a denser grid over the SRAMs.
+A hook of the clock-tree stage (`cts_prepare.tcl`) was edited after full-3
+was built, so the committed files rebuild a slightly different tree; that
+rebuild has not yet finished.
 
 ## Repository
 
