@@ -28,6 +28,7 @@ full-1    906d55f       5_2, stopped     n/a       n/a    n/a      0         n/a
 full-2    906d55f       6_final, GDS     +41.1     0      -4.4     0         0     5,935      41,718
 full-3    620c1c6       6_final, GDS     +13.7     0      +10.6    0         0     7,446      54,896
 place-v2  1caed9d       3_5, gate passed +145.6    0      -8.9     n/a       n/a   6,630      47,555
+full-4    9cbe38c       6_final          +13.7     0      +10.6    0         0     7,446      54,896
 ========= ============= ================ ========= ====== ======== ========= ===== ========== ======
 
 Cells of synth-1 are all standard cells of the netlist. Cells of place-4
@@ -38,7 +39,11 @@ RTL of commit 906d55f, and full-3 from commit 620c1c6 with its 20 scan
 chains. The cts runs were made in a scratch variant on place-6, and cts-1
 and cts-2 stopped in hold repair (RSZ-0060). Full-3 has no setup or hold
 miss in the flow's own report, while sign-off finds shift-mode hold misses
-(``signoff_full.rst``).
+(``signoff_full.rst``). Full-4 is ``make`` rerun from the committed files
+of 9cbe38c after a hook of the clock-tree stage had changed: it rebuilt the
+tree, routing and final report, and gave the same figures as full-3 (setup
++13.7 ps at SS, hold +34.8 ps at SS and +10.6 ps at FF, 0 router markers,
+54,896 cells). Its GDS, views and sign-off run were not made.
 
 2. Records
 ==========

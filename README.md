@@ -95,8 +95,9 @@ no GDS and no full sign-off run yet, so the flat timing script has only been
 run for its mechanics. The block's shift-mode timing and slew need an ECO
 on the routed database, and the IR drop needs a denser grid over the SRAMs.
 A hook of the clock-tree stage (`cts_prepare.tcl`) was edited after full-3
-was built, so the committed files rebuild a slightly different tree; that
-rebuild has not yet finished.
+was built. Run full-4 rebuilt the block from the committed files of 9cbe38c
+through the final report and gave the same timing and cell count as full-3;
+its GDS and sign-off run were not made.
 
 ## Repository
 
