@@ -22,8 +22,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Shift mode: the three root multiplexers pass scan_clk to every domain.
 set_case_analysis 1 [get_ports test_mode]
 
-# Shift mode: every scan flop takes SI and every clock gate is held open.
-set_case_analysis 1 [get_ports scan_en]
+# OpenSTA passes no edge through a clock gate whose SE is held at 1, so the
+# flow's hold sessions set dpin_scan_en_free and leave scan_en switching. The
+# port budgets below then count from the same registers as at sign-off.
+if {![info exists ::dpin_scan_en_free] || !$::dpin_scan_en_free} {
+    # Shift mode: every scan flop takes SI and every clock gate is held open.
+    set_case_analysis 1 [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Derates

@@ -31,6 +31,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 
 export PRE_GLOBAL_ROUTE_TCL = $(DPIN_FLOW)/grt_prepare.tcl
 
+# Slews after detailed route came out up to 9% above the global-route
+# estimate on long placement-buffer nets, so repair after global route keeps
+# 15% in hand.
+export SLEW_MARGIN = 15
+export CAP_MARGIN  = 10
+
 # The kit's technology LEF has no antenna rules, so repair_antennas finds
 # nothing, yet it took 7 minutes after global route and as long again after
 # detailed route. check_antennas still runs after detailed route.

@@ -16,17 +16,15 @@ if { [llength $corner] != 1 } {
 
 read_db $::env(DPIN_HOLD_INPUT)
 set ::clock_tree_built 1
+set ::dpin_scan_en_free [expr {$mode eq "shift"}]
 read_sdc $::env(DPIN_HOLD_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # In shift mode every root multiplexer passes scan_clk, so the cfg_clk
 # leaves, which no longer wait for the divider, come about 100 ps before the
-# core_clk ones. OpenSTA passes no edge through a clock gate whose SE is held
-# at 1, so scan_en is left free here and the gated registers stay clocked.
-if { $mode eq "shift" } {
-  unset_case_analysis [get_ports scan_en]
-}
+# core_clk ones. The shift SDC leaves scan_en free in this session, so the
+# gated registers stay clocked and count in the mean arrival of the budgets.
 estimate_parasitics -placement
 
 # The SRAM inputs need about 50 ps of hold each, five buffers an input, so
