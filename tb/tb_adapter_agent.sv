@@ -1204,6 +1204,93 @@ module tb_adapter_agent
     queue_read(address, '0, '0, "", 0, RESP_OKAY, data, response);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Accesses at adjacent cfg_clk edges
+  // --------------------------------------------------------------------------
+
+  // These drive the pins directly while both servers are idle. A ready seen
+  // high marks the cfg_clk cycle before its acceptance edge, and the first
+  // negedge at which it has fallen follows that edge.
+  task automatic await_write_acceptance(inout int guard);
+    while (axi_awready !== 1'b1 && guard < 400) begin
+      @(negedge core_clk);
+      guard++;
+    end
+    while (axi_awready === 1'b1 && guard < 400) begin
+      if (axi_wready !== 1'b1) fail($sformatf("%s: axi_awready and axi_wready differ", name));
+      @(negedge core_clk);
+      guard++;
+    end
+  endtask
+
+  // Two writes accepted two cfg_clk cycles apart, the closest the port allows
+  task automatic write_pair(input logic [11:0] first_address, input logic [31:0] first_data,
+                            input logic [11:0] second_address, input logic [31:0] second_data);
+    longint accepted [2];
+    int     guard;
+
+    guard       = 0;
+    axi_awaddr  = first_address;
+    axi_wdata   = first_data;
+    axi_wstrb   = 4'hF;
+    axi_awvalid = 1'b1;
+    axi_wvalid  = 1'b1;
+    axi_bready  = 1'b1;
+    for (int index = 0; index < 2; index++) begin
+      await_write_acceptance(guard);
+      accepted[index] = core_cycle;
+      if (axi_bvalid !== 1'b1 || axi_bresp !== RESP_OKAY) begin
+        fail($sformatf("%s: write %0d of a pair answered %b (valid %b)", name, index, axi_bresp, axi_bvalid));
+      end
+      axi_awaddr = second_address;
+      axi_wdata  = second_data;
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid  = 1'b0;
+    while (axi_bvalid === 1'b1 && guard < 400) begin
+      @(negedge core_clk);
+      guard++;
+    end
+    axi_bready = 1'b0;
+
+    if (guard >= 400) fail($sformatf("%s: write pair to %03h and %03h did not complete", name, first_address, second_address));
+    else if (accepted[1] - accepted[0] != 4) begin
+      fail($sformatf("%s: write pair accepted %0d core cycles apart, expected 4", name, accepted[1] - accepted[0]));
+    end
+  endtask
+
+  // Cycles from a write's acceptance to the fall of status_irq
+  task automatic time_irq_fall(input logic [11:0] address, input logic [31:0] data, input string label,
+                               output int delay);
+    longint accepted;
+    int     guard;
+
+    delay       = -1;
+    guard       = 0;
+    axi_awaddr  = address;
+    axi_wdata   = data;
+    axi_wstrb   = 4'hF;
+    axi_awvalid = 1'b1;
+    axi_wvalid  = 1'b1;
+    axi_bready  = 1'b1;
+    await_write_acceptance(guard);
+    accepted    = core_cycle;
+    axi_awvalid = 1'b0;
+    axi_wvalid  = 1'b0;
+    if (axi_bvalid !== 1'b1 || axi_bresp !== RESP_OKAY) begin
+      fail($sformatf("%s: %s write answered %b (valid %b)", name, label, axi_bresp, axi_bvalid));
+    end
+
+    while (status_irq === 1'b1 && core_cycle - accepted < 20) @(negedge core_clk);
+    if (status_irq === 1'b0) delay = int'(core_cycle - accepted);
+    while (axi_bvalid === 1'b1 && guard < 400) begin
+      @(negedge core_clk);
+      guard++;
+    end
+    axi_bready = 1'b0;
+    if (guard >= 400 || delay < 0) fail($sformatf("%s: status_irq did not fall after the %s write", name, label));
+  endtask
+
   // ==========================================================================
   // Register access
   // ==========================================================================
@@ -1515,6 +1602,11 @@ module tb_adapter_agent
   // cycles, after which the next MTP header starts the stream.
   task automatic set_enables(logic [3:0] bits, bit tell_model = 1);
     write_register(REG_CTRL, CTRL_INGRESS_ON | 32'(bits));
+    note_enables(bits, tell_model);
+    wait_cycles(40);
+  endtask
+
+  function automatic void note_enables(logic [3:0] bits, bit tell_model = 1);
     for (int s = 0; s < STREAM_COUNT; s++) begin
       if (bits[s] && !enable_bits[s]) begin
         hop_owner[int'(config_hop[s])] = s;
@@ -1529,8 +1621,7 @@ module tb_adapter_agent
       end
     end
     enable_bits = bits;
-    wait_cycles(40);
-  endtask
+  endfunction
 
   // ==========================================================================
   // Scenario steps
@@ -2266,6 +2357,62 @@ module tb_adapter_agent
     wait_delivered();
     checkpoint("restarted with the new HOP and LEN");
     stop_all("working registers");
+    late_hop_phase();
+  endtask
+
+  // With every stream stopped and INGRESS_ON clear, the stream state
+  // machines stand still until the enable has reopened the ingress gate, so
+  // a HOP write right behind the enable lands while the stream is in CLEAR.
+  // The stream must keep the HopID it had when its enable bit was set.
+  task automatic late_hop_phase();
+    logic [10:0] late_hop;
+    int          packets_before;
+    for (int s = 0; s < STREAM_COUNT; s++) begin
+      write_register(REG_CTRL, 32'h0);
+      wait_cycles(20);
+      late_hop       = fresh_hop();
+      packets_before = packets_received[s];
+      write_pair(REG_CTRL, CTRL_INGRESS_ON | (32'h1 << s), hop_address(s), 32'(late_hop));
+      note_enables(4'(1 << s));
+      config_hop[s] = late_hop;
+      wait_cycles(40);
+      traffic(2);
+      stop_all($sformatf("HOP[%0d] written behind its enable", s));
+      if (packets_received[s] == packets_before) begin
+        fail($sformatf("%s: stream %0d sent no packet after its late HOP write", name, s));
+      end
+    end
+  endtask
+
+  // IRQ_EN is a cfg_clk register and changes at the write's acceptance edge.
+  // IRQ is a core_clk register, and a W1C reaches it only at the next
+  // cfg_clk edge, so status_irq falls exactly two core cycles later.
+  task automatic irq_clear_timing();
+    int enable_delay;
+    int clear_delay;
+
+    wait_cycles(6);
+    if (status_irq !== 1'b1 || (irq_expect & irq_enable & ~irq_unknown) == '0) begin
+      fail($sformatf("%s: no enabled IRQ flag set before the clear timing check", name));
+      return;
+    end
+
+    time_irq_fall(REG_IRQ_EN, 32'h0, "IRQ_EN", enable_delay);
+    write_register(REG_IRQ_EN, 32'(irq_enable));
+    check_pins("IRQ_EN restored");
+
+    time_irq_fall(REG_IRQ, 32'h0000_0FFF, "IRQ", clear_delay);
+    irq_expect  = '0;
+    irq_unknown = '0;
+    expect_register(REG_IRQ, 32'h0, "IRQ after its W1C");
+    check_pins("IRQ cleared");
+
+    $display("BENCH NOTE %s: status_irq falls %0d cycles after an IRQ_EN write and %0d after a W1C",
+             name, enable_delay, clear_delay);
+    if (clear_delay - enable_delay != 2) begin
+      fail($sformatf("%s: status_irq fell %0d core cycles after a W1C and %0d after an IRQ_EN write, expected 2 more",
+                     name, clear_delay, enable_delay));
+    end
   endtask
 
   // Payloads whose last beat holds 4, 8, 12 and 16 bytes, with pkt_ready
@@ -2273,6 +2420,7 @@ module tb_adapter_agent
   // payloads of all four sizes and must pair each with every descriptor.
   task automatic last_beat_phase();
     int lengths [4];
+    irq_clear_timing();
     clear_counters();
     if (copy_index == 0) begin
       lengths = '{4, 8, 12, 16};

@@ -41,7 +41,7 @@ if { $first_vss eq "" } {
 }
 set core_x0   [[$block getCoreArea] xMin]
 set vss_x     [expr {[lindex [$copy getLocation] 0] + $first_vss}]
-set m9_pitch  21.6
+set m9_pitch  10.8
 set m9_offset [expr {fmod(double($vss_x - $core_x0) / $dbu, $m9_pitch)}]
 puts [format "pdn: M9 straps every %.1f um, first VSS centre %.3f um into the core" $m9_pitch $m9_offset]
 
