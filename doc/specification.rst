@@ -492,6 +492,15 @@ rising edges, ``cfg_clk`` falls at the first of the edges that follow and
 rises at the second, so the core cycle that ends on that second edge is the
 first in which ``cfg_phase`` is high.
 
+Because ``cfg_clk`` is stopped while both resets are asserted, the
+``cfg_clk`` registers are cleared only by its first edges after the release,
+and until then they may hold values from before the reset or from power-up.
+The core side therefore takes none of them while the ``cfg_clk`` port enable
+is low. It sees every enable bit as 0, the ingress as on, and no command
+(a clear, ARM, DISARM or LOAD), and it follows the registers again two
+``core_clk`` cycles after the port enable rises. After both resets no stream
+starts, so no STOP_DONE flag is set.
+
 7.3 Ports in reset
 ------------------
 

@@ -1853,14 +1853,12 @@ module tb_adapter_agent
   endtask
 
   // A cfg reset with the core running drains the running streams, so their
-  // STOP_DONE flags follow. Together with a core reset the enable bits clear
-  // only once cfg_clk runs again, after the core side has left reset, so a
-  // stream may start and stop once and its STOP_DONE is left open.
+  // STOP_DONE flags follow. Together with a core reset no stream starts
+  // again, so no STOP_DONE is set.
   function automatic void cfg_reset_applied(bit with_core);
     model.cfg_reset();
     for (int s = 0; s < STREAM_COUNT; s++) begin
       if (enable_bits[s] && !with_core) irq_expect[IRQ_STOP_DONE + s] = 1'b1;
-      if (enable_bits[s] && with_core) irq_unknown[IRQ_STOP_DONE + s] = 1'b1;
       config_hop[s]    = '0;
       config_length[s] = DEFAULT_LENGTH;
     end
