@@ -23,6 +23,10 @@ Signal             Clock       Meaning
 ``cfg_reset``      ``cfg_clk`` synchronous reset of the ``cfg_clk`` domain
 ``core_port_open`` core        port enable of section 7.3 of the datasheet
 ``cfg_port_open``  ``cfg_clk`` port enable of the AXI port
+``cfg_ready``      core        ``cfg_port_open`` through two ``core_clk``
+                               flip-flops; the core side takes no enable or
+                               command from the ``cfg_clk`` registers while
+                               it is low (datasheet section 7.2)
 ================== =========== ============================================
 
 2. Clocks
