@@ -27,6 +27,23 @@ set_dont_use $::env(DONT_USE_CELLS)
 # gated registers stay clocked and count in the mean arrival of the budgets.
 estimate_parasitics -placement
 
+# The budgets take their reference register from the mean arrival. Read
+# before any parasitics, that fell on a register 25 ps later than sign-off's
+# on the routed block of run full-5, so the SDC is read again on the
+# estimated parasitics.
+read_sdc $::env(DPIN_HOLD_SDC)
+estimate_parasitics -placement
+
+# Routed, the stream regions' trees arrive up to 60 ps later against that
+# reference than estimated here, and scan_in reaches the first SI of a
+# chain through two buffers only (run full-5: -55.7 ps at sign-off against
+# +30.7 ps here). In shift mode the scan inputs are therefore repaired
+# against a budget 80 ps earlier than the SDC's, which costs nothing in a
+# 10 ns shift cycle.
+if { $mode eq "shift" } {
+  set_input_delay {*}[at_mean_arrival scan_clk] -min -80 [get_ports scan_in*]
+}
+
 # The SRAM inputs need about 50 ps of hold each, five buffers an input, so
 # the kit's hold cells are freed here and the buffer limit is raised. Routing
 # took up to 14 ps of hold from the SRAM inputs at the fast corner, hence the
