@@ -2,7 +2,8 @@
 # post_cts.tcl : budgets on the built tree, then repair
 # ============================================================================
 
-source $::env(DPIN_FLOW_DIR)/sdc_after_tree.tcl
+# The hook that hands on the source SDC is the block's own
+source [file join [file dirname $::env(DPIN_FLOW_DIR)] dpin_adapter sdc_after_tree.tcl]
 
 set ::clock_tree_built 1
 read_sdc $::env(DPIN_SDC)
