@@ -109,111 +109,132 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 # Supply bumps
 # ----------------------------------------------------------------------------
 
-# A checkerboard of VDD and VSS bumps at a 21.6 um pitch, one column on each
-# M9 strap pair, each 16 um bump feeding its own net's strap beneath it.
-# Written by make pair-bumps from the top's floorplan.
+# A checkerboard of VDD and VSS bumps at a 21.6 um pitch (121 bumps), each
+# 16 um bump feeding every strap of its own net beneath it. Written by make
+# pair-bumps from the top's floorplan.
 [power]
 sources.VDD = [
-  ["M9", 20.340, 11.880],
-  ["M9", 20.340, 55.080],
-  ["M9", 20.340, 98.280],
-  ["M9", 20.340, 141.480],
-  ["M9", 20.340, 184.680],
-  ["M9", 41.940, 33.480],
-  ["M9", 41.940, 76.680],
-  ["M9", 41.940, 119.880],
-  ["M9", 41.940, 163.080],
-  ["M9", 41.940, 206.280],
-  ["M9", 63.540, 11.880],
-  ["M9", 63.540, 55.080],
-  ["M9", 63.540, 98.280],
-  ["M9", 63.540, 141.480],
-  ["M9", 63.540, 184.680],
-  ["M9", 85.140, 33.480],
-  ["M9", 85.140, 76.680],
-  ["M9", 85.140, 119.880],
-  ["M9", 85.140, 163.080],
-  ["M9", 85.140, 206.280],
-  ["M9", 106.740, 11.880],
-  ["M9", 106.740, 55.080],
-  ["M9", 106.740, 98.280],
-  ["M9", 106.740, 141.480],
-  ["M9", 106.740, 184.680],
-  ["M9", 128.340, 33.480],
-  ["M9", 128.340, 76.680],
-  ["M9", 128.340, 119.880],
-  ["M9", 128.340, 163.080],
-  ["M9", 128.340, 206.280],
-  ["M9", 149.940, 11.880],
-  ["M9", 149.940, 55.080],
-  ["M9", 149.940, 98.280],
-  ["M9", 149.940, 141.480],
-  ["M9", 149.940, 184.680],
-  ["M9", 171.540, 33.480],
-  ["M9", 171.540, 76.680],
-  ["M9", 171.540, 119.880],
-  ["M9", 171.540, 163.080],
-  ["M9", 171.540, 206.280],
-  ["M9", 193.140, 11.880],
-  ["M9", 193.140, 55.080],
-  ["M9", 193.140, 98.280],
-  ["M9", 193.140, 141.480],
-  ["M9", 193.140, 184.680],
-  ["M9", 214.740, 33.480],
-  ["M9", 214.740, 76.680],
-  ["M9", 214.740, 119.880],
-  ["M9", 214.740, 163.080],
-  ["M9", 214.740, 206.280]
+  ["M9", 9.540, 11.880],
+  ["M9", 9.540, 55.080],
+  ["M9", 9.540, 98.280],
+  ["M9", 9.540, 141.480],
+  ["M9", 9.540, 184.680],
+  ["M9", 9.540, 227.880],
+  ["M9", 31.140, 33.480],
+  ["M9", 31.140, 76.680],
+  ["M9", 31.140, 119.880],
+  ["M9", 31.140, 163.080],
+  ["M9", 31.140, 206.280],
+  ["M9", 52.740, 11.880],
+  ["M9", 52.740, 55.080],
+  ["M9", 52.740, 98.280],
+  ["M9", 52.740, 141.480],
+  ["M9", 52.740, 184.680],
+  ["M9", 52.740, 227.880],
+  ["M9", 74.340, 33.480],
+  ["M9", 74.340, 76.680],
+  ["M9", 74.340, 119.880],
+  ["M9", 74.340, 163.080],
+  ["M9", 74.340, 206.280],
+  ["M9", 95.940, 11.880],
+  ["M9", 95.940, 55.080],
+  ["M9", 95.940, 98.280],
+  ["M9", 95.940, 141.480],
+  ["M9", 95.940, 184.680],
+  ["M9", 95.940, 227.880],
+  ["M9", 117.540, 33.480],
+  ["M9", 117.540, 76.680],
+  ["M9", 117.540, 119.880],
+  ["M9", 117.540, 163.080],
+  ["M9", 117.540, 206.280],
+  ["M9", 139.140, 11.880],
+  ["M9", 139.140, 55.080],
+  ["M9", 139.140, 98.280],
+  ["M9", 139.140, 141.480],
+  ["M9", 139.140, 184.680],
+  ["M9", 139.140, 227.880],
+  ["M9", 160.740, 33.480],
+  ["M9", 160.740, 76.680],
+  ["M9", 160.740, 119.880],
+  ["M9", 160.740, 163.080],
+  ["M9", 160.740, 206.280],
+  ["M9", 182.340, 11.880],
+  ["M9", 182.340, 55.080],
+  ["M9", 182.340, 98.280],
+  ["M9", 182.340, 141.480],
+  ["M9", 182.340, 184.680],
+  ["M9", 182.340, 227.880],
+  ["M9", 203.940, 33.480],
+  ["M9", 203.940, 76.680],
+  ["M9", 203.940, 119.880],
+  ["M9", 203.940, 163.080],
+  ["M9", 203.940, 206.280],
+  ["M9", 225.540, 11.880],
+  ["M9", 225.540, 55.080],
+  ["M9", 225.540, 98.280],
+  ["M9", 225.540, 141.480],
+  ["M9", 225.540, 184.680],
+  ["M9", 225.540, 227.880]
 ]
 sources.VSS = [
-  ["M9", 17.140, 33.480],
-  ["M9", 17.140, 76.680],
-  ["M9", 17.140, 119.880],
-  ["M9", 17.140, 163.080],
-  ["M9", 17.140, 206.280],
-  ["M9", 38.740, 11.880],
-  ["M9", 38.740, 55.080],
-  ["M9", 38.740, 98.280],
-  ["M9", 38.740, 141.480],
-  ["M9", 38.740, 184.680],
-  ["M9", 60.340, 33.480],
-  ["M9", 60.340, 76.680],
-  ["M9", 60.340, 119.880],
-  ["M9", 60.340, 163.080],
-  ["M9", 60.340, 206.280],
-  ["M9", 81.940, 11.880],
-  ["M9", 81.940, 55.080],
-  ["M9", 81.940, 98.280],
-  ["M9", 81.940, 141.480],
-  ["M9", 81.940, 184.680],
-  ["M9", 103.540, 33.480],
-  ["M9", 103.540, 76.680],
-  ["M9", 103.540, 119.880],
-  ["M9", 103.540, 163.080],
-  ["M9", 103.540, 206.280],
-  ["M9", 125.140, 11.880],
-  ["M9", 125.140, 55.080],
-  ["M9", 125.140, 98.280],
-  ["M9", 125.140, 141.480],
-  ["M9", 125.140, 184.680],
-  ["M9", 146.740, 33.480],
-  ["M9", 146.740, 76.680],
-  ["M9", 146.740, 119.880],
-  ["M9", 146.740, 163.080],
-  ["M9", 146.740, 206.280],
-  ["M9", 168.340, 11.880],
-  ["M9", 168.340, 55.080],
-  ["M9", 168.340, 98.280],
-  ["M9", 168.340, 141.480],
-  ["M9", 168.340, 184.680],
-  ["M9", 189.940, 33.480],
-  ["M9", 189.940, 76.680],
-  ["M9", 189.940, 119.880],
-  ["M9", 189.940, 163.080],
-  ["M9", 189.940, 206.280],
-  ["M9", 211.540, 11.880],
-  ["M9", 211.540, 55.080],
-  ["M9", 211.540, 98.280],
-  ["M9", 211.540, 141.480],
-  ["M9", 211.540, 184.680]
+  ["M9", 6.340, 33.480],
+  ["M9", 6.340, 76.680],
+  ["M9", 6.340, 119.880],
+  ["M9", 6.340, 163.080],
+  ["M9", 6.340, 206.280],
+  ["M9", 27.940, 11.880],
+  ["M9", 27.940, 55.080],
+  ["M9", 27.940, 98.280],
+  ["M9", 27.940, 141.480],
+  ["M9", 27.940, 184.680],
+  ["M9", 27.940, 227.880],
+  ["M9", 49.540, 33.480],
+  ["M9", 49.540, 76.680],
+  ["M9", 49.540, 119.880],
+  ["M9", 49.540, 163.080],
+  ["M9", 49.540, 206.280],
+  ["M9", 71.140, 11.880],
+  ["M9", 71.140, 55.080],
+  ["M9", 71.140, 98.280],
+  ["M9", 71.140, 141.480],
+  ["M9", 71.140, 184.680],
+  ["M9", 71.140, 227.880],
+  ["M9", 92.740, 33.480],
+  ["M9", 92.740, 76.680],
+  ["M9", 92.740, 119.880],
+  ["M9", 92.740, 163.080],
+  ["M9", 92.740, 206.280],
+  ["M9", 114.340, 11.880],
+  ["M9", 114.340, 55.080],
+  ["M9", 114.340, 98.280],
+  ["M9", 114.340, 141.480],
+  ["M9", 114.340, 184.680],
+  ["M9", 114.340, 227.880],
+  ["M9", 135.940, 33.480],
+  ["M9", 135.940, 76.680],
+  ["M9", 135.940, 119.880],
+  ["M9", 135.940, 163.080],
+  ["M9", 135.940, 206.280],
+  ["M9", 157.540, 11.880],
+  ["M9", 157.540, 55.080],
+  ["M9", 157.540, 98.280],
+  ["M9", 157.540, 141.480],
+  ["M9", 157.540, 184.680],
+  ["M9", 157.540, 227.880],
+  ["M9", 179.140, 33.480],
+  ["M9", 179.140, 76.680],
+  ["M9", 179.140, 119.880],
+  ["M9", 179.140, 163.080],
+  ["M9", 179.140, 206.280],
+  ["M9", 200.740, 11.880],
+  ["M9", 200.740, 55.080],
+  ["M9", 200.740, 98.280],
+  ["M9", 200.740, 141.480],
+  ["M9", 200.740, 184.680],
+  ["M9", 200.740, 227.880],
+  ["M9", 222.340, 33.480],
+  ["M9", 222.340, 76.680],
+  ["M9", 222.340, 119.880],
+  ["M9", 222.340, 163.080],
+  ["M9", 222.340, 206.280]
 ]
