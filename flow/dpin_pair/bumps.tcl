@@ -3,9 +3,10 @@
 # ============================================================================
 
 # Bumps stand in a checkerboard of VDD and VSS at DPIN_BUMP_PITCH in x and y,
-# with columns on the M9 strap pairs. Each bump of DPIN_BUMP_PAD um feeds one
-# source point on every strap of its net under it. The lines printed go under
-# [power] in signoff/dpin_pair.toml.
+# with columns on the M9 strap pairs. Each bump of DPIN_BUMP_PAD um feeds
+# every strap of its net under it at five points spread over the pad's
+# height, because M9 is thin and one point a bump overstates the drop. The
+# lines printed go under [power] in signoff/dpin_pair.toml.
 read_db $::env(DPIN_BUMP_ODB)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -48,7 +49,12 @@ for {set x $first_x} {$x < $x1} {set x [expr {$x + $pitch}]} {
     foreach strap $straps($net_name) {
       lassign $strap strap_x strap_y0 strap_y1
       if { abs($strap_x - $x) <= $pad / 2.0 && $y >= $strap_y0 && $y <= $strap_y1 } {
-        lappend sources($net_name) [format {["M9", %.3f, %.3f]} $strap_x $y]
+        foreach step {-2 -1 0 1 2} {
+          set point_y [expr {$y + $step * $pad / 5.0}]
+          if { $point_y >= $strap_y0 && $point_y <= $strap_y1 } {
+            lappend sources($net_name) [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+          }
+        }
         incr fed
       }
     }

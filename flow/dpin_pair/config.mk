@@ -118,8 +118,11 @@ export DPIN_SDC_FILE          = $(SDC_FILE)
 export PRE_GLOBAL_ROUTE_TCL   = $(DPIN_ROOT)/flow/dpin_adapter/sdc_after_tree.tcl
 
 # LVT buffers and small clusters, as in the block. No non-default rule,
-# because repair after the tree stops on it (ODB-0445).
+# because repair after the tree stops on it (ODB-0445). The cfg_phase
+# registers stand at the north and south edges, beyond the copies, so the
+# builder buffers every 50 um and balances those buffers too.
 export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets \
+                  -distance_between_buffers 50 \
                   -apply_ndr none -root_buf BUFx12f_ASAP7_75t_L \
                   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
                   -sink_clustering_size 20 -sink_clustering_max_diameter 30

@@ -106,9 +106,22 @@ pair-place: pair-floorplan
 	$(call pair_stage,place,$(PAIR_FLOW)/scan_stitch.tcl,$(PAIR_RESULTS)/3_place.odb,\
 	  $(PAIR_ORFS) do-place,floorplan)
 
+# After the tree and its functional repair, the shift-mode hold of the top's
+# own chains is repaired in one-corner sessions of the block's hold script.
 pair-cts: pair-place
-	$(call pair_stage,cts,$(PAIR_FLOW)/post_cts.tcl flow/dpin_adapter/sdc_after_tree.tcl $(PAIR_SDC),$(PAIR_RESULTS)/4_cts.odb,\
-	  $(PAIR_ORFS) do-cts,place)
+	$(call pair_stage,cts,$(PAIR_FLOW)/post_cts.tcl flow/dpin_adapter/sdc_after_tree.tcl \
+	  flow/dpin_adapter/cts_hold.tcl $(PAIR_SDC),$(PAIR_RESULTS)/4_cts.odb,\
+	  $(PAIR_ORFS) do-cts \
+	  && cp $(PAIR_RESULTS)/4_cts.odb $(PAIR_RESULTS)/4_1_cts_func.odb \
+	  && $(PAIR_ORFS) run RUN_SCRIPT=$(ROOT)/flow/dpin_adapter/cts_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_fast_hold \
+	       CORNERS=fast DPIN_FLOW_DIR=$(ROOT)/flow/dpin_adapter DPIN_HOLD_MODE=shift \
+	       DPIN_HOLD_SDC=$(ROOT)/constraints/dpin_pair_shift.sdc \
+	       DPIN_HOLD_INPUT=$(PAIR_RESULTS)/4_1_cts_func.odb DPIN_HOLD_OUTPUT=$(PAIR_RESULTS)/4_2_shift_fast.odb \
+	  && $(PAIR_ORFS) run RUN_SCRIPT=$(ROOT)/flow/dpin_adapter/cts_hold.tcl RUN_LOG_NAME_STEM=4_3_shift_slow_hold \
+	       CORNERS=slow DPIN_FLOW_DIR=$(ROOT)/flow/dpin_adapter DPIN_HOLD_MODE=shift \
+	       DPIN_HOLD_SDC=$(ROOT)/constraints/dpin_pair_shift.sdc \
+	       DPIN_HOLD_INPUT=$(PAIR_RESULTS)/4_2_shift_fast.odb DPIN_HOLD_OUTPUT=$(PAIR_RESULTS)/4_cts.odb \
+	  && grep -q '^cts hold: shift slow done' $(PAIR_LOGS)/4_3_shift_slow_hold.log,place)
 
 pair-route: pair-cts
 	$(call pair_stage,route,$(PAIR_FLOW)/config.mk,$(PAIR_RESULTS)/5_route.odb,\

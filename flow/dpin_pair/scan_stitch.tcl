@@ -122,3 +122,43 @@ foreach members $chains {
   incr index
 }
 close $report
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# The ports were buffered before the chains existed, so each of the top's
+# scan ports gets a buffer of its own here, inside the core beside its pin.
+# Placement legalizes it with the rest.
+set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  if { ![regexp {^scan_(in|out)\[} [$bterm getName]] } {
+    continue
+  }
+  set port_net [$bterm getNet]
+  regsub -all {[\[\]]} [$bterm getName] _ base
+  set buffer [odb::dbInst_create $block $port_master "${base}port_buffer"]
+
+  # The port keeps its net, which may carry the port's own name, and the
+  # other pins move to a new one.
+  set inner_net [odb::dbNet_create $block "${base}inner"]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
+  if { [$bterm getIoType] eq "INPUT" } {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $inner_net
+  } else {
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $port_net
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "scan stitch: buffer on [$bterm getName]"
+}
+global_connect
