@@ -213,23 +213,28 @@ single case of the PDK.
 5. State of the covers
 ======================
 
-The table below gives the state of each cover at the RTL freeze (commit
-1caed9d) and the routed block of run full-3. The ten testbench runs pass,
-and the top's and the block's mutation checks pass.
+The table below gives the state of each cover on the routed block of run
+full-6 (commit 9c9f801) and the top of run pair-3 (commit b9c0d37). The ten
+testbench runs pass, and the top's and the block's mutation checks pass.
 
 ============ ======================================================= ========
 Case         Figure or result                                        State
 ============ ======================================================= ========
 DR-1 to DR-6 every named run passes                                  closed
 DR-7         worst slot latency 7 cycles (``scripts/latency.sh``)     closed
-DR-8         AXI edge assertion in every run; top timing and flat    open
-             timing not yet run on routed views of both levels
-DR-9         ``core_clk`` skew 44 ps, ``cfg_clk`` mean 8 ps from the  closed
-             ``core_clk`` mean, at SS (``scripts/clock_table``)
-DR-10        ``ready_toggle`` passes; top sign-off not yet run        open
-DR-11        block routed with no overflow; hold buffers by macro    open
-             not yet recorded
+DR-8         AXI edge assertion in every run; the top passes its     open
+             sign-off timing, but flat timing against the real
+             ``cfg_clk`` misses hold by 19.4 ps at the AXI inputs
+DR-9         ``core_clk`` skew 77.1 ps, ``cfg_clk`` mean 4.8 ps from  closed
+             the ``core_clk`` mean, at SS (``scripts/clock_table``)
+DR-10        ``ready_toggle`` passes; the top's port budgets and     closed
+             clocks check pass on pair-3 but for the clock slew at
+             the ``cfg_phase`` registers, which stands in pending
+DR-11        both levels routed with no overflow; hold buffers by    open
+             macro not yet recorded
 DR-12        superseded by R2-2                                      closed
-DR-13        block drop 4.08% against its 0.8% share; top not run    open
-R2-1 to R2-6 every named run passes                                  closed
+DR-13        block drop 1.62% against its 0.8% share; top drop in    open
+             ``runs/pair_full.rst``
+R2-1 to R2-6 every named run passes; R2-3 and R2-6 now also with     closed
+             the joint-reset fix of ``runs/gatesim_reset.rst``
 ============ ======================================================= ========

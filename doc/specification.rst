@@ -615,14 +615,19 @@ Egress          east 25%                     packetizer, packet buffer as two fa
 Macros sit flush with the core edge or at least 14 um from it, in R0 or MY
 only, with halos that leave room for about five hold buffers per input on
 their pin edge. Signals may cross the macros on M5 to M7. The grid uses M1
-and M2 rails, M5 and M6 straps, sparse M7 straps, and M8 and M9 straps with
-the block's supply pins on M9. The block's static IR drop is held to 0.8% per
-rail and the top's to 1.7%.
+and M2 rails, M5 and M6 straps every 5.4 um, M5 straps of its own over each
+macro every 2.7 um, and M7, M8 and M9 straps every 10.8 um, with the
+block's supply pins on M9 (18 for VDD, 19 for VSS). M7 keeps nine tracks in
+ten for signals, and M8 and M9 carry power only. The block's static IR drop
+is held to 0.8% per rail and the top's to 1.7%.
 
 At the top the two copies are stacked with a 15 um channel between them.
 ``u_adapter1`` is mirrored, so both copies' ``core_clk`` pins face the
 channel. The top's ``core_clk`` enters on the west edge at the channel and
-runs along it to a point midway between the two pins.
+runs along it to a point midway between the two pins. The supply bumps
+stand at a 21.6 um pitch in a checkerboard of VDD and VSS, each 16 um pad
+over an M9 strap of its own net, and give the top a static drop of 0.93%
+(run pair-3).
 
 10. Test
 ========

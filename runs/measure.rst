@@ -118,3 +118,38 @@ the clock table at both corners with its SPEF is below.
 
 The egress leaves reach 347.1 ps at the slow corner, 2.9 ps inside the
 insertion target. The bad cases were run on full-2 and not again on full-3.
+
+4. Results on run full-6
+========================
+
+``make measure`` ran every script on full-6 (commit 9c9f801), the latency
+and four-state reset checks included, and all passed. The clock table at
+the slow corner, in ps from the clock port, and the script verdicts follow.
+
+.. code-block:: text
+
+   corner domain region    sinks srams     min     max    mean    skew
+   slow   core   egress     1866     8   310.0   347.1   324.6    37.2
+   slow   core   ingress    1436     4   270.1   323.9   308.3    53.8
+   slow   core   stream0     711     4   298.7   324.3   307.8    25.6
+   slow   core   stream1     711     4   293.5   313.7   302.7    20.2
+   slow   core   stream2     711     4   321.0   341.8   327.0    20.8
+   slow   core   stream3     711     4   309.4   323.6   314.2    14.2
+   slow   core   ungated      14     0   317.3   332.4   321.6    15.1
+   slow   core   all        6160    28   270.1   347.1   315.4    77.1
+   slow   cfg    register    393     0   315.3   324.5   320.2     9.2
+   slow   rx     ingress     745     4   103.8   156.3   138.1    52.4
+   slow   cfg_clk mean against core_clk mean +4.8 ps
+   clock table: PASS insertion within 350 ps (core_clk, rx_clk) and 420 ps (cfg_clk), skew and cfg_clk balance within 80 ps
+   gating_share: PASS 6118 of 6132 core_clk flops (99.77%) behind a regional gate, at least 85.0%
+   vt_mix: PASS SLVT 24.08% of 55120 cells against at most 32.0%
+   utilization: PASS placed utilization 53.09% against 52.0% +- 2.0 points
+   scan shift: PASS every one of 20 chains flushed
+   latency: PASS worst 7 cycles, limit 9
+   reset_xcheck: PASS no control output X after settling (rtl)
+
+The skew of ``core_clk`` across all regions is 77.1 ps against 80, and the
+egress leaves reach 347.1 ps against 350, so both margins are small.
+``make measure-cases`` ran on full-6 as well, and every script rejected its
+bad input, the latency limit of 5 and the reset patch included
+("measure-cases: every bad input was rejected").

@@ -29,6 +29,8 @@ full-2    906d55f       6_final, GDS     +41.1     0      -4.4     0         0  
 full-3    620c1c6       6_final, GDS     +13.7     0      +10.6    0         0     7,446      54,896
 place-v2  1caed9d       3_5, gate passed +145.6    0      -8.9     n/a       n/a   6,630      47,555
 full-4    9cbe38c       6_final          +13.7     0      +10.6    0         0     7,446      54,896
+full-5    8e890d3       6_final, GDS     +22.2     0      +6.4     0         0     7,444      54,897
+full-6    9c9f801       6_final, GDS     +29.3     0      +5.2     0         0     7,458      55,136
 ========= ============= ================ ========= ====== ======== ========= ===== ========== ======
 
 Cells of synth-1 are all standard cells of the netlist. Cells of place-4
@@ -45,6 +47,14 @@ tree, routing and final report, and gave the same figures as full-3 (setup
 +13.7 ps at SS, hold +34.8 ps at SS and +10.6 ps at FF, 0 router markers,
 54,896 cells). Its GDS, views and sign-off run were not made.
 
+Full-5 is the first run with the denser grid (``power_grid.rst``) and the
+shift-mode and slew changes of commit 8e890d3. Its sign-off trial found the
+cause of the gate-simulation failure (``gatesim_reset.rst``), and full-6
+is built from the corrected RTL with the changed hold sessions
+(``shift_hold.rst``). Full-5 and full-6 ran on 8 threads, from synthesis
+to the hand-off views in 65 and 48 minutes (full-6 reused the synthesis,
+floorplan and placement of its first start).
+
 2. Records
 ==========
 
@@ -58,7 +68,12 @@ The runs that decided something are described in these records:
 * ``cts_tree.rst``: the clock tree, its hold repair and the ``cfg_clk`` balance (cts-1 to 7, full-2).
 * ``route_full.rst``: routing to GDS and the flow faults found by sign-off (full-1 to 3).
 * ``measure.rst``: the block's measurement scripts, their results and bad cases (full-2, full-3).
-* ``signoff_full.rst``: the full sign-off runs, their verdicts and open items (full-2, full-3).
+* ``signoff_full.rst``: the full sign-off runs, their verdicts and open items (full-2, full-3, full-5, full-6, pair-3).
+* ``mutants.rst``: the surviving mutants and the bench changes that catch two of them.
+* ``power_grid.rst``: the block's denser grid and its IR drop (full-3, full-5).
+* ``gatesim_reset.rst``: the joint-reset fault that the gate simulation found, and its fix (full-5, full-6).
+* ``shift_hold.rst``: the scan-input hold misses in shift mode, an ECO attempt and the flow changes (full-5, full-6).
+* ``pair_full.rst``: the top level to GDS on the routed block's views (pair-2, pair-3).
 
 The layout of the latest placement is in ``placed.png``, and the routed
 layout of full-3 (M2 to M7) is in ``routed.png``.

@@ -46,11 +46,33 @@ had not been asked to touch and stopped with a segmentation fault, twice
 (about 11 minutes each). The script was dropped and is not in the
 repository.
 
-4. Fix
-======
+4. Flow change and result
+=========================
 
 The hold sessions after the tree now read the SDC a second time once the
 parasitics are estimated, and in shift mode they repair the scan inputs
-against a budget 80 ps earlier than the SDC's. The extra delay on a scan
-input costs nothing in a 10 ns shift cycle. The result is in
-``signoff_full.rst`` (run full-6).
+against a budget 80 ps earlier than the SDC's (commit 9c9f801). In run
+full-6 the two shift sessions did so (a scan input to its first SI read
++45.4 ps against that budget at FF after them), but sign-off still found
+the same misses:
+
+.. code-block:: text
+
+   fail hold/shift/SS: -0.056394 ns (at least 0), scan_in[11] to u_packetizer/beat_data[13]$_SDFF_PP0_/SI; 16 of 15784 endpoints miss
+
+Timing each session's database on its own showed the cause. The last
+session, functional mode at SS, repairs setup as well, and it found 23
+endpoints up to 443 ps short, all of them SI pins behind ``scan_in``. The
+functional SDC gives ``scan_in`` an input delay of 472 ps, so the long hold
+chains of the shift sessions failed setup there, and the repair removed 39
+buffers, which were those chains. The SI pins are deselected in functional
+mode, so that setup check guards nothing real.
+
+5. Open
+=======
+
+The miss stays open in ``signoff/pending``. The functional budget of
+``scan_in`` (472 ps, half a period, set only so that the input is
+constrained) and the shift-mode margin have to change together, and the
+shift sessions should repair at SS, where one hold buffer is worth about
+twice its delay at FF. That needs another run from the tree.

@@ -84,9 +84,78 @@ a denser grid over the SRAMs, which changes the floorplan. The bench's
 with the synthesized one passes, which places the ``rtl`` difference
 before the back end.
 
-4. Not run
-==========
+4. Not run on full-3
+====================
 
-A run with the pending rows in place, which would give the verdict OPEN if
-nothing else changed, was not made. The signoff figures were not recorded
-(``--record``).
+A run of full-3 with the pending rows in place was not made, and its
+figures were not recorded.
+
+5. Trial on full-5
+==================
+
+Run full-5 (commit 8e890d3) was judged in full with ``--out`` of its own.
+Its verdict was FAIL with 23 checks passed. The slew misses and the
+shift-mode output hold misses of full-3 were gone, so their pending rows
+failed as empty. The drop fell from 4.08% to 1.55% (``power_grid.rst``).
+The gate simulation failed from a new random start (seed 1), which led to
+the joint-reset fault of ``gatesim_reset.rst``. The scan-input hold misses
+stayed (``shift_hold.rst``).
+
+6. Recorded runs on full-6
+==========================
+
+Full-6 is built from commit 9c9f801. Its first full run, with ``--record``,
+ended as below. The row for the shift-mode hold was written during the run
+and was not yet in ``signoff/pending`` when it started.
+
+.. code-block:: text
+
+   SIGNOFF FAIL dpin_adapter (not signed off): 25 passed; failed: slack; open: rtl, ir
+   fail hold/shift/SS: -0.056394 ns (at least 0), scan_in[11] to u_packetizer/beat_data[13]$_SDFF_PP0_/SI; 16 of 15784 endpoints miss
+   fail drop/VDD: 1.549 % (at most 0.8), 10.8 mV at g_stream[0].u_stream_buffer/g_half[0].u_sram/u_macro (75.298, 87.696)
+   fail drop/VSS: 1.6207 % (at most 0.8), 11.3 mV at g_stream[0].u_stream_buffer/g_half[0].u_sram/u_macro (75.298, 87.696)
+
+The gate simulation passes all 20 runs now, from three random starts and
+from all ones. The figures are given below.
+
+=================================== ================ ================
+Figure                              Full-3           Full-6
+=================================== ================ ================
+setup slack, func, SS               +12.8 ps         +26.8 ps
+hold slack, func, FF                +10.6 ps         +5.2 ps
+hold slack, shift, SS               -52.1 ps         -56.4 ps
+slew over the limit                 54 pins          none
+clock latency / skew / port skew    362 / 307 / 151  348 / 306 / 145 ps
+clock pin slew, TT                  48.1 ps          57.3 ps
+power / IR drop                     115.5 mW / 4.08% 115.5 mW / 1.62%
+placed cells / cell area            54,896 / 7,446   55,120 / 7,458 um2
+router markers, DRC, LVS            0, pass, pass    0, pass, pass
+gate simulation                     1 start failed   20 of 20 pass
+line / branch coverage              99.5% / 98.8%    99.5% / 98.8%
+mutants, all / control              93.3% / 85%      96.7% / 90%
+=================================== ================ ================
+
+The second run of full-6, with every row in place, is the one whose
+``report.json`` the top's ``levels`` check reads. Its verdict is given in
+the README.
+
+7. Top level, pair-3
+====================
+
+The top was built on views of full-6 (``pair_full.rst``) and judged in
+full with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dpin_pair (not signed off): 24 passed; failed: gatesim, ir, clocks, electrical, levels
+   fail slew/func/SS: 1 pins over; worst a1_cfg_phase$_SDFF_PP0_/SE 0.3907 ns (at most 0.32)
+   fail slew/func/TT: 123.47 ps (at most 60), a1_cfg_phase$_SDFF_PP0_/CLK; 2 of 547 pins over
+   fail synth/test=workload: fails from seed2, seed3: %Error: packetizer.sv:398: Assertion failed
+   fail drop/VDD: 4.0747 % (at most 1.7), 28.5 mV at u_adapter0 (112.14, 179.079)
+   fail dpin_adapter: build/signoff/dpin_adapter_full/report.json says FAIL
+
+Setup (+18.0 ps at SS) and hold (+16.7 ps at FF) pass in both modes on
+the copies' Liberty views, as do crossings, equivalence, the RTL
+comparison, routing, DRC and LVS. Every failure now has a row in
+``signoff/pending``. The drop was judged again with five source points a
+bump (``pair_full.rst``).

@@ -280,7 +280,7 @@ sources.VDD = [
   ["M9", 117.540, 126.280],
   ["M9", 117.540, 156.680],
   ["M9", 117.540, 159.880],
-  ["M9", 117.540, 163117.540, 163.080],
+  ["M9", 117.540, 163.080],
   ["M9", 117.540, 166.280],
   ["M9", 117.540, 169.480],
   ["M9", 117.540, 199.880],

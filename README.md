@@ -9,7 +9,7 @@ the hard block `dpin_adapter` (ASAP7, `core_clk` at 1.06 GHz, 16
 register-file macros, six regional clock gates), which the top level
 `dpin_pair` places twice.
 
-![dpin_adapter, placed (run place-v2)](runs/placed.png)
+![dpin_adapter, routed, M2 to M7 (run full-6)](runs/routed.png)
 
 ## Test command
 
@@ -28,8 +28,11 @@ In a clean clone of commit 9cbe38c the command passed all six steps in 31
 minutes on this machine.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
-full sign-off and the project's own measurement scripts. It takes hours and
-runs outside CI, and it has not yet been run end to end.
+full sign-off of each level, the measurement scripts and the flat timing
+script. It has not been run as one command. Its steps were run one by one
+on this machine for runs full-6 and pair-3: `make views`, `make measure`
+and `make measure-cases` for the block, `signoff run` on both levels,
+`make pair-gds` and `make flat-timing`.
 
 ## Tools
 
@@ -41,63 +44,72 @@ Verilator 5, Icarus Verilog 13 and Python 3.
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure, with the run and commit that produced it. Run full-3 is the
-routed block (`runs/route_full.rst`), built from commit 620c1c6, whose RTL
-is that of the RTL freeze below.
+measured figure, with the run and commit that produced it. Run full-6 is
+the routed block built from commit 9c9f801, and run pair-3 the top built
+on full-6's views from commit b9c0d37 (`runs/runs.rst`,
+`runs/signoff_full.rst`, `runs/pair_full.rst`).
 
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Input throughput (`bench_in_bytes_per_cycle`) | at least 16.0 | 16.0 | sign-off `bench`, full-3, 620c1c6 | met |
-| Output throughput (`bench_out_bytes_per_cycle`) | at least 16.0 | 16.0 | sign-off `bench`, full-3, 620c1c6 | met |
-| Slot latency, worst slot position | at most 9 core cycles | 7 | `scripts/latency.sh`, 1caed9d | met |
-| Placed setup WNS at SS, 943 ps, scan and OCV in | no worse than -47 ps | +145.6 ps | place-v2, 1caed9d | met |
-| Routed setup, `func`, SS | no miss | +12.8 ps | sign-off, full-3, 620c1c6 | met |
-| Routed hold, `func`, FF | no miss | +10.6 ps | sign-off, full-3, 620c1c6 | met |
-| Routed hold, `shift`, SS | no miss | -52.1 ps (16 scan inputs), -13.3 ps (25 outputs) | sign-off, full-3, 620c1c6 | open |
-| Slew after extraction | at most 320 ps | 348 ps on 54 pins | sign-off, full-3, 620c1c6 | open |
-| Insertion delay, `core_clk` / `rx_clk` | at most 350 ps | 347 / 155 ps (SS) | `scripts/clock_table`, full-3, 620c1c6 | met |
-| Insertion delay, `cfg_clk` | at most 420 ps | 329 ps (SS) | `scripts/clock_table`, full-3, 620c1c6 | met |
-| Skew within `core_clk` / `cfg_clk` / `rx_clk` | at most 80 ps | 44 / 9 / 50 ps (SS) | `scripts/clock_table`, full-3, 620c1c6 | met |
-| `core_clk` flops behind a regional gate | at least 85% | 99.80% | `scripts/gating_share`, full-3, 620c1c6 | met |
-| SLVT share of cells | at most 32% | 23.97% of 54,896 | `scripts/vt_mix`, full-3, 620c1c6 | met |
-| Starting utilization | 52% | 52.3% (53.1% placed) | `scripts/utilization`, full-3, 620c1c6 | met |
-| Static IR drop in the block | at most 0.8% | 4.08% (VDD), 3.93% (VSS) | sign-off `ir`, full-3, 620c1c6 | open |
-| Routing, DRC, LVS | clean | 0 markers, pass, pass | sign-off, full-3, 620c1c6 | met |
-| Scan chains flushed | every chain | 20 of 20 | `scripts/scan_shift`, full-3, 620c1c6 | met |
-| Control outputs after reset, four-state | none unknown | none unknown | `scripts/reset_xcheck.sh`, 1caed9d | met |
-| Line and branch coverage | at least 90% | 99.5% / 98.8% | sign-off `coverage` in CI, 9cbe38c | met |
-| Mutants caught, all / control | 85% / 70% | top 93.3% / 100%, block 93.3% / 85% | sign-off `mutants` in CI, 9cbe38c | met |
+| Input throughput (`bench_in_bytes_per_cycle`) | at least 16.0 | 16.0 | sign-off `bench`, full-6, 9c9f801 | met |
+| Output throughput (`bench_out_bytes_per_cycle`) | at least 16.0 | 16.0 | sign-off `bench`, full-6, 9c9f801 | met |
+| Slot latency, worst slot position | at most 9 core cycles | 7 | `scripts/latency.sh`, full-6, 9c9f801 | met |
+| Routed setup, `func`, SS, block | no miss | +26.8 ps | sign-off, full-6, 9c9f801 | met |
+| Routed hold, `func`, FF, block | no miss | +5.2 ps | sign-off, full-6, 9c9f801 | met |
+| Routed hold, `shift`, SS, block | no miss | -56.4 ps (16 scan inputs) | sign-off, full-6, 9c9f801 | open |
+| Slew after extraction, block | at most 320 ps | no pin over | sign-off, full-6, 9c9f801 | met |
+| Setup / hold, both modes, top | no miss | +18.0 ps (SS) / +16.7 ps (FF) | sign-off, pair-3, b9c0d37 | met |
+| Slew, top | at most 320 ps, clock pins 60 ps at TT | 391 ps on one SE pin, 123.5 ps on two clock pins | sign-off, pair-3, b9c0d37 | open |
+| Flat hold across both levels, `func` | no miss | -21.4 ps (SS), AXI inputs into `cfg_clk` registers | `scripts/flat_timing`, full-6 and pair-3 | open |
+| Insertion delay, `core_clk` / `rx_clk` | at most 350 ps | 347.1 / 156.3 ps (SS) | `scripts/clock_table`, full-6, 9c9f801 | met |
+| Insertion delay, `cfg_clk` | at most 420 ps | 324.5 ps (SS) | `scripts/clock_table`, full-6, 9c9f801 | met |
+| Skew within `core_clk` / `cfg_clk` / `rx_clk` | at most 80 ps | 77.1 / 9.2 / 52.4 ps (SS) | `scripts/clock_table`, full-6, 9c9f801 | met |
+| `core_clk` flops behind a regional gate | at least 85% | 99.77% | `scripts/gating_share`, full-6, 9c9f801 | met |
+| SLVT share of cells | at most 32% | 24.08% of 55,120 | `scripts/vt_mix`, full-6, 9c9f801 | met |
+| Starting utilization | 52% | 52.3% (53.1% placed) | `scripts/utilization`, full-6, 9c9f801 | met |
+| Static IR drop in the block | at most 0.8% | 1.55% (VDD), 1.62% (VSS) | sign-off `ir`, full-6, 9c9f801 | open |
+| Static IR drop at the top | at most 1.7% | 0.93%, bumps at 21.6 um, five source points a pad | sign-off `ir` (`--only`), pair-3, b9c0d37 | met |
+| Routing, DRC, LVS, both levels | clean | 0 markers, pass, pass | sign-off, full-6 and pair-3 | met |
+| Gate simulation, block / top | every run | 20 of 20 / 0 of 20 | sign-off `gatesim`, full-6 and pair-3 | block met, top open |
+| RTL comparison of the block | no difference | 1,108 registers unmatched | sign-off `rtl`, full-6, 9c9f801 | open |
+| Scan chains flushed | every chain | 20 of 20 | `scripts/scan_shift`, full-6, 9c9f801 | met |
+| Control outputs after reset, four-state | none unknown | none unknown | `scripts/reset_xcheck.sh`, full-6, 9c9f801 | met |
+| Line and branch coverage | at least 90% | 99.5% / 98.8% | sign-off `coverage`, full-6, 9c9f801 | met |
+| Mutants caught, all / control | 85% / 70% | block 96.7% / 90%, top 93.3% / 100% | sign-off `mutants`, full-6 and pair-3 | met |
 
 `NUM_STREAMS` is 4. The first synthesis gave 29,256 cells for 2 streams,
 34,607 for 3 and 39,860 for 4 (`runs/synth_streams.rst`), and the placed
 block with 4 streams holds 47,555 cells (place-v2), the nearest to the
-50,000 of the estimate. The routed block holds 54,896 cells.
+50,000 of the estimate. The routed block holds 55,120 cells.
 
 ## Status
 
-The RTL is frozen at commit 1caed9d. From there an RTL change needs a
-reason from a report, a review finding or a failing test. The frozen
-synthesis (run place-v2) has 6,394 um2 of standard cells and 3,933 um2 of
-macros (10,327 um2 in all), and 52% utilization at a 2:1 aspect gives a
-core of 199.80 x 99.63 um, which the flow uses.
+Neither level is signed off. The RTL is frozen at commit 1caed9d. Since
+then one RTL change was made, with the failing gate simulation as its
+reason (commit 1b3ab41, `runs/gatesim_reset.rst`): after a joint reset the
+core side had taken the `cfg_clk` registers' values before `cfg_clk` had
+cleared them. The frozen synthesis (run place-v2) has 6,394 um2 of standard
+cells and 3,933 um2 of macros (10,327 um2 in all), and 52% utilization at a
+2:1 aspect gives a core of 199.80 x 99.63 um, which the flow uses.
 
 Closed: the RTL of every unit at full size, the reference model, the
-testbench (ten runs), the first synthesis and the choice of `NUM_STREAMS`,
-the block placed on its designed floorplan, the block's clock tree and
-routing to GDS, its hand-off views, and the project's measurement scripts.
+testbench (ten runs), the block's clock tree, routing, GDS and hand-off
+views from committed scripts (full-6), the top's routing and GDS on the
+block's routed views (pair-3), a full sign-off run of each level in both
+modes, the project's measurement scripts on full-6, and the flat timing
+script on both levels' sign-off netlists and parasitics.
 
-Open, and not signed off: neither level passes sign-off. The block's full
-run (full-3) fails on shift-mode hold, slew, IR drop, one random start of
-the final netlist's gate simulation, the RTL comparison and the record; each
-stands in `signoff/pending` with its figure. The top level has been placed
-and routed on the block's clock-tree views (`runs/pair_early.rst`) but has
-no GDS and no full sign-off run yet, so the flat timing script has only been
-run for its mechanics. The block's shift-mode timing and slew need an ECO
-on the routed database, and the IR drop needs a denser grid over the SRAMs.
-A hook of the clock-tree stage (`cts_prepare.tcl`) was edited after full-3
-was built. Run full-4 rebuilt the block from the committed files of 9cbe38c
-through the final report and gave the same timing and cell count as full-3;
-its GDS and sign-off run were not made.
+Open: every item that fails sign-off stands in `signoff/pending` with its
+figure and cause. In the block these are the shift-mode hold at the scan
+inputs, the IR drop and the RTL comparison (`runs/shift_hold.rst`,
+`runs/power_grid.rst`). At the top they are the slew at the `cfg_phase`
+registers beyond the copies, the gate simulation, where the copies' RTL
+assertions fire from a random start before reset, and the levels check,
+which follows the block. The top's drop failed in its full run with one
+source point a bump (4.07%) and passed when judged again with five points
+over each pad (0.93%). The flat timing script fails on
+functional hold at the AXI inputs and on unconstrained endpoints. An ECO
+on the routed block was tried and dropped (`runs/shift_hold.rst`).
 
 ## Repository
 
