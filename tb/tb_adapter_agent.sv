@@ -1223,19 +1223,24 @@ module tb_adapter_agent
     end
   endtask
 
+  // Address and data presented together, with the response taken at once
+  task automatic present_write(input logic [11:0] address, input logic [31:0] data);
+    axi_awaddr  = address;
+    axi_wdata   = data;
+    axi_wstrb   = 4'hF;
+    axi_awvalid = 1'b1;
+    axi_wvalid  = 1'b1;
+    axi_bready  = 1'b1;
+  endtask
+
   // Two writes accepted two cfg_clk cycles apart, the closest the port allows
   task automatic write_pair(input logic [11:0] first_address, input logic [31:0] first_data,
                             input logic [11:0] second_address, input logic [31:0] second_data);
     longint accepted [2];
     int     guard;
 
-    guard       = 0;
-    axi_awaddr  = first_address;
-    axi_wdata   = first_data;
-    axi_wstrb   = 4'hF;
-    axi_awvalid = 1'b1;
-    axi_wvalid  = 1'b1;
-    axi_bready  = 1'b1;
+    guard = 0;
+    present_write(first_address, first_data);
     for (int index = 0; index < 2; index++) begin
       await_write_acceptance(guard);
       accepted[index] = core_cycle;
@@ -1265,14 +1270,9 @@ module tb_adapter_agent
     longint accepted;
     int     guard;
 
-    delay       = -1;
-    guard       = 0;
-    axi_awaddr  = address;
-    axi_wdata   = data;
-    axi_wstrb   = 4'hF;
-    axi_awvalid = 1'b1;
-    axi_wvalid  = 1'b1;
-    axi_bready  = 1'b1;
+    delay = -1;
+    guard = 0;
+    present_write(address, data);
     await_write_acceptance(guard);
     accepted    = core_cycle;
     axi_awvalid = 1'b0;
