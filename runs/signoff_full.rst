@@ -135,9 +135,13 @@ line / branch coverage              99.5% / 98.8%    99.5% / 98.8%
 mutants, all / control              93.3% / 85%      96.7% / 90%
 =================================== ================ ================
 
-The second run of full-6, with every row in place, is the one whose
-``report.json`` the top's ``levels`` check reads. Its verdict is given in
-the README.
+A second full run of full-6 with every row in place, and ``--record``
+again, gave the same figures and the verdict below. Its ``report.json`` is
+the one that the top's ``levels`` check reads.
+
+.. code-block:: text
+
+   SIGNOFF OPEN dpin_adapter (not signed off): 25 passed; open: rtl, ir, slack
 
 7. Top level, pair-3
 ====================
@@ -156,6 +160,13 @@ full with ``--record``:
 
 Setup (+18.0 ps at SS) and hold (+16.7 ps at FF) pass in both modes on
 the copies' Liberty views, as do crossings, equivalence, the RTL
-comparison, routing, DRC and LVS. Every failure now has a row in
-``signoff/pending``. The drop was judged again with five source points a
-bump (``pair_full.rst``).
+comparison, routing, DRC and LVS. The drop was judged again with five
+source points a bump (``pair_full.rst``), and the whole top was then run
+again in full with ``--record`` after the block's second run:
+
+.. code-block:: text
+
+   SIGNOFF OPEN dpin_pair (not signed off): 25 passed; open: gatesim, clocks, electrical, levels
+   fail dpin_adapter: build/signoff/dpin_adapter_full/report.json says OPEN [open: listed at the block's level]
+
+Every remaining failure at both levels has its row in ``signoff/pending``.

@@ -99,15 +99,19 @@ block's routed views (pair-3), a full sign-off run of each level in both
 modes, the project's measurement scripts on full-6, and the flat timing
 script on both levels' sign-off netlists and parasitics.
 
+The last full sign-off runs end `SIGNOFF OPEN dpin_adapter (not signed
+off): 25 passed; open: rtl, ir, slack` and `SIGNOFF OPEN dpin_pair (not
+signed off): 25 passed; open: gatesim, clocks, electrical, levels`.
+
 Open: every item that fails sign-off stands in `signoff/pending` with its
 figure and cause. In the block these are the shift-mode hold at the scan
 inputs, the IR drop and the RTL comparison (`runs/shift_hold.rst`,
 `runs/power_grid.rst`). At the top they are the slew at the `cfg_phase`
 registers beyond the copies, the gate simulation, where the copies' RTL
 assertions fire from a random start before reset, and the levels check,
-which follows the block. The top's drop failed in its full run with one
-source point a bump (4.07%) and passed when judged again with five points
-over each pad (0.93%). The flat timing script fails on
+which follows the block. The top's drop failed in its first full run with
+one source point a bump (4.07%) and passes with five points over each pad
+(0.93%). The flat timing script fails on
 functional hold at the AXI inputs and on unconstrained endpoints. An ECO
 on the routed block was tried and dropped (`runs/shift_hold.rst`).
 
