@@ -24,8 +24,8 @@ and runs the sign-off tool on both levels: `lock`, `design`, `bench`,
 `coverage` and `mutants`, and `--early` on the placed block and on the
 top's synthesized netlist.
 
-In a clean clone of commit 9cbe38c the command passed all six steps in 31
-minutes on this machine.
+In a clean clone of commit 359a25f, with an empty HOME, the command passed
+all six steps in 25 minutes on this machine.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 full sign-off of each level, the measurement scripts and the flat timing
