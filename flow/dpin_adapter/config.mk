@@ -52,6 +52,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 943
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
+# The project's script replaces the stock one so that no register is merged
+# or renamed on the way to the netlist.
+export SYNTH_SCRIPT            = $(DPIN_FLOW)/synth.tcl
+
 # ----------------------------------------------------------------------------
 # Corners
 # ----------------------------------------------------------------------------
@@ -64,10 +68,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(DPIN_MACRO_LIBS)
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Height over width, so the block is twice as wide as it is tall.
-export CORE_UTILIZATION  = 52
-export CORE_ASPECT_RATIO = 0.5
-export CORE_MARGIN       = 2
+# The outline is fixed at the frozen synthesis's 52% starting utilization
+# (6,394 um2 of cells and 3,933 um2 of macros), so that a later synthesis
+# does not move it. The core snaps to the row and site grid.
+export DIE_AREA          = 0 0 203.9 103.95
+export CORE_AREA         = 2.052 2.16 201.852 101.79
 
 export PRE_FLOORPLAN_TCL    = $(DPIN_FLOW)/keep_kit_cells.tcl
 export POST_FLOORPLAN_TCL   = $(DPIN_FLOW)/scan_swap.tcl
