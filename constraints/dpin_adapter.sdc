@@ -60,11 +60,12 @@ set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# PHY on rx_clk
-set rx_reference [at_mean_arrival rx_clk]
-set phy_inputs   [get_ports {rx_data[*] rx_valid}]
-set_input_delay {*}$rx_reference -max 1560 $phy_inputs
-set_input_delay {*}$rx_reference -min 0    $phy_inputs
+# PHY on rx_clk, against the rx_clk pin. The top's PHY budget counts from
+# its clock port, so the block closes hold against its own tree and the hold
+# cells stay beside the input flops.
+set phy_inputs [get_ports {rx_data[*] rx_valid}]
+set_input_delay -clock rx_clk -max 1560 $phy_inputs
+set_input_delay -clock rx_clk -min 0    $phy_inputs
 
 # Transport and cfg_phase on core_clk, against the top's registers
 set core_reference [at_mean_arrival core_clk]
@@ -74,12 +75,15 @@ set_output_delay {*}$core_reference -min 0   $core_outputs
 set_input_delay  {*}$core_reference -max 177 [get_ports pkt_ready]
 set_input_delay  {*}$core_reference -min 0   [get_ports pkt_ready]
 
-# AXI4-Lite on cfg_clk
+# AXI4-Lite on cfg_clk. At the top these inputs launch from core_clk edges
+# that reach the copy up to 75 ps ahead of its mean cfg_clk arrival (runs
+# full-6 and pair-3, flat timing at SS), so the block closes their hold
+# against an arrival 80 ps early.
 set cfg_reference [at_mean_arrival cfg_clk]
 set axi_inputs    [get_ports axi_* -filter {direction == input}]
 set axi_outputs   [get_ports axi_* -filter {direction == output}]
 set_input_delay  {*}$cfg_reference -max 942 $axi_inputs
-set_input_delay  {*}$cfg_reference -min 0   $axi_inputs
+set_input_delay  {*}$cfg_reference -min -80 $axi_inputs
 set_output_delay {*}$cfg_reference -max 942 $axi_outputs
 set_output_delay {*}$cfg_reference -min 0   $axi_outputs
 
@@ -101,10 +105,12 @@ set_false_path -hold -from $reset_inputs
 
 # With scan_en at 0 the chain inputs reach only deselected SI pins and the
 # chain outputs carry no functional data, so both are bounded as static. The
-# inputs still get an arrival on core_clk, because a port without one starts
-# no timed path and the first SI pin of every chain would be left out.
-set_input_delay {*}$core_reference -max 472 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_reference -min 0   [get_ports {scan_in[*]}]
+# inputs still get a zero arrival on core_clk, because a port without one
+# starts no timed path and the first SI pin of every chain would be left
+# out. A real budget here made setup repair take out the shift-mode hold
+# buffers on those paths.
+set_input_delay {*}$core_reference -max 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_reference -min 0 [get_ports {scan_in[*]}]
 set_max_delay 943 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 set_max_delay 943 -ignore_clock_latency -to [get_ports {scan_out[*]}]

@@ -68,9 +68,11 @@ unconstrained. Sign-off times them.
 
 Every port delay counts from the mean clock arrival at the registers of its
 clock, which ``at_mean_arrival`` gives as a reference pin once the tree is
-built. Before the tree it counts from the ideal clock edge. Every minimum
-delay is 0 at both levels, because hold at the top's own registers is
-repaired at the top. Every input, clocks included, is driven by a
+built. Before the tree it counts from the ideal clock edge. The block's PHY
+inputs are the exception. They count from the ``rx_clk`` pin, as the top's
+PHY budget counts from its clock port, so the block closes their hold
+against its own ``rx_clk`` tree and the hold cells sit beside its input
+flops. Every minimum delay is 0 at both levels. Every input, clocks included, is driven by a
 ``BUFx2_ASAP7_75t_L``, and every output is loaded with 4 fF. The top's
 budgets that are not locked, and every block budget, stand as
 ``[[timing.port]]`` entries in the level's sign-off configuration.
@@ -135,7 +137,7 @@ one register of the top, so its budget is that register's own timing.
 ========================= ============ ====================================== =====================
 Ports                     Clock        Derivation                             Budget
 ========================= ============ ====================================== =====================
-``rx_data``, ``rx_valid`` ``rx_clk``   1500 + buffer + wire                   1560 input
+``rx_data``, ``rx_valid`` ``rx_clk``   1500 + buffer + wire, from the pin     1560 input
 ``axi_*``                 ``cfg_clk``  755 + buffer + wire + window + balance 942 input and output
 ``status_*``              ``core_clk`` 470 + buffer + wire + window           577 output
 ``pkt_*``, ``cfg_phase``  ``core_clk`` wire + buffer + setup + window         142 output
@@ -144,6 +146,18 @@ data ports in shift       ``scan_clk`` 2000 + buffer + wire + window          21
 ========================= ============ ====================================== =====================
 
 On ``pkt_ready`` the buffer covers the gate on the slice's ready output.
+
+The AXI inputs have a minimum delay of -80 ps, not 0. At the top they are
+launched on ``core_clk`` edges, which reach a copy's pins up to 75 ps
+before the copy's mean ``cfg_clk`` arrival (flat timing of runs full-6 and
+pair-3 at SS). The block therefore closes their hold itself.
+
+In ``func`` the ``scan_in`` ports are static, because ``scan_en`` at 0
+deselects every SI pin. They carry an input delay of 0 on ``core_clk``
+only so that the first SI pin of each chain is a timed endpoint, and the
+bound of section 4 limits them. An earlier budget of 472 ps on these ports
+made the functional setup repair remove the shift-mode hold cells on the
+same paths.
 
 4. Exceptions
 =============
@@ -191,7 +205,16 @@ after the edges that ``aN_cfg_phase`` marks.
 
 The copies' reset and ``scan_in`` pins are bounded at the pin, with no port
 named at the other end. The bound then holds before the copies' views
-exist.
+exist. Every ``scan_in`` port of the top has an input delay of 0 on the
+ideal ``core_clk`` edge, so that the first SI pin of each chain starts a
+timed path. No tree latency is added, because the top's chains carry about
+480 ps of hold buffers for ``shift`` ahead of the 943 ps bound.
+
+In the copies' views the divider's clock-to-output is kept in every
+``cfg_clk`` arc, so the AXI hold checks at the top see the real ``cfg_clk``
+latency. The views still lack the 5% derate inside the block and model the
+block's side of each AXI net as a lumped pin capacitance, so the top reads
+AXI input hold 23 ps (FF) to 39 ps (SS) better than flat timing does.
 
 5. Status outputs
 =================

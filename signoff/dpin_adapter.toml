@@ -38,11 +38,13 @@ load_ff   = 4.0
 name      = "rx_data"
 modes     = ["func"]
 input_ns  = [0.0, 1.560]
+against   = "pin"
 
 [[timing.port]]
 name      = "rx_valid"
 modes     = ["func"]
 input_ns  = [0.0, 1.560]
+against   = "pin"
 
 [[timing.port]]
 name      = "pkt_ready"
@@ -67,13 +69,14 @@ output_ns = [0.0, 0.577]
 [[timing.port]]
 name      = "axi_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.942]
+input_ns  = [-0.080, 0.942]
 output_ns = [0.0, 0.942]
 
+# Static in func: scan_en at 0 deselects every SI pin.
 [[timing.port]]
 name      = "scan_in"
 modes     = ["func"]
-input_ns  = [0.0, 0.472]
+input_ns  = [0.0, 0.0]
 
 [[timing.port]]
 name      = "*"
