@@ -118,6 +118,56 @@ foreach record $::detached_clock_pins {
   incr index
 }
 
+# ----------------------------------------------------------------------------
+# Registers on inner tree nets
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves the odd register on a net that also drives the
+# next level's buffers, one stage short of its neighbours (run full-6: one
+# ingress flop 30 ps early, which alone set the core_clk skew at 77 ps, and
+# one rx_clk flop 35 ps early). Each moves to the nearest buffer below.
+set moved 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set load [$iterm getInst]
+    if { [is_clock_buffer $load] } {
+      lappend buffers $load
+    } elseif { [regexp {^(SDF|DFF)} [[$load getMaster] getName]] } {
+      lappend registers $iterm
+    }
+  }
+  if { [llength $buffers] < 2 || [llength $registers] == 0 } {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [centre [[$iterm getInst] getBBox]] register_x register_y
+    set nearest ""
+    set best 1e30
+    foreach buffer $buffers {
+      lassign [centre [$buffer getBBox]] buffer_x buffer_y
+      set distance [expr {abs($buffer_x - $register_x) + abs($buffer_y - $register_y)}]
+      if { $distance < $best } {
+        set nearest $buffer
+        set best $distance
+      }
+    }
+    set leaf_net [output_net $nearest]
+    $iterm disconnect
+    $iterm connect $leaf_net
+    puts "cts finish: [[$iterm getInst] getName] from [$net getName] to [$leaf_net getName]"
+    incr moved
+  }
+}
+puts "cts finish: $moved registers moved off inner tree nets"
+
 detailed_placement
 estimate_parasitics -placement
 

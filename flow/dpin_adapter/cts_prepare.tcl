@@ -169,16 +169,26 @@ $iterm disconnect
 puts "cts prepare: [llength $::detached_clock_pins] clock pins detached"
 
 # ----------------------------------------------------------------------------
-# Threshold of the cfg_clk source
+# Threshold of the clock cells
 # ----------------------------------------------------------------------------
 
 # cfg_clk passes the divider, its clock buffer and the cfg multiplexer on top
 # of a trunk as long as the core one, and lands about 95 ps after the core
-# leaves at the slow corner. The RTL instantiates these three cells in RVT,
-# and their LVT twins win back some 30 ps. Names and pins stay, so the SDC
-# still finds the buffer.
-foreach pattern {u_divider\.u_toggle$ u_divider\.u_clock_buffer$ u_cfg_mux\.u_mux$} {
-  set inst [find_instance "^u_clock_reset\\.$pattern"]
+# leaves at the slow corner. The RTL instantiates these cells, the core
+# multiplexer and the six regional gates in RVT. Their LVT twins win back
+# some 30 ps on cfg_clk and 24 ps on every gated core_clk leaf (run full-6
+# re-timed: egress latest 347.1 to 322.9 ps at the slow corner). Names and
+# pins stay, so the SDC still finds the buffer.
+set clock_cells {}
+foreach pattern {u_divider\.u_toggle$ u_divider\.u_clock_buffer$ u_cfg_mux\.u_mux$ u_core_mux\.u_mux$} {
+  lappend clock_cells [find_instance "^u_clock_reset\\.$pattern"]
+}
+foreach inst [$block getInsts] {
+  if { [string match {ICG*} [[$inst getMaster] getName]] } {
+    lappend clock_cells $inst
+  }
+}
+foreach inst $clock_cells {
   set name [[$inst getMaster] getName]
   set faster [[ord::get_db] findMaster [regsub {_R$} $name _L]]
   if { $faster eq "NULL" || ![string match *_R $name] } {
