@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        SDC_FILE=$(abspath $(SDC_FILE)) $(FLOW_ARGS)
 
 .PHONY: all ci test lint bench synth floorplan place place-gate check-place check-place-cases timing image clean-flow \
-        cts grt route final gds views measure signoff-adapter signoff image-routed measure-cases
+        cts grt route final gds views measure signoff-adapter signoff image-routed image-routed-top measure-cases handoff handoff-cases eco
 
 all: lint bench place check-place check-place-cases timing
 
@@ -85,7 +85,7 @@ HOOKS   = flow/dpin_adapter
 # ----------------------------------------------------------------------------
 
 synth:
-	$(call stage,synth,$(RTL_FILES) $(SDC_FILE) $(HOOKS)/config.mk,$(RESULTS)/1_synth.odb,\
+	$(call stage,synth,$(RTL_FILES) $(SDC_FILE) $(HOOKS)/config.mk $(HOOKS)/synth.tcl,$(RESULTS)/1_synth.odb,\
 	  rm -f $(RESULTS)/clock_period.txt && $(ORFS) do-yosys-canonicalize do-yosys do-1_synth,)
 
 floorplan: synth
@@ -188,7 +188,7 @@ views: gds
 # Measurements and sign-off
 # ----------------------------------------------------------------------------
 
-MEASURES = clock_table gating_share vt_mix utilization scan_shift latency.sh reset_xcheck.sh
+MEASURES = clock_table gating_share vt_mix utilization macro_hold scan_shift latency.sh reset_xcheck.sh
 
 # Every script runs each time, and the target fails if any of them does.
 measure: gds
@@ -208,6 +208,7 @@ measure-cases: gds
 	! $(CASE_OUT) scripts/gating_share --settings tests/cases/gating_share_minimum_99.conf
 	! $(CASE_OUT) scripts/vt_mix --settings tests/cases/vt_mix_limit_20.conf
 	! $(CASE_OUT) scripts/utilization --settings tests/cases/utilization_tolerance_half.conf
+	! $(CASE_OUT) scripts/macro_hold --settings tests/cases/macro_hold_line_100.conf
 	$(CASE_OUT) tests/cases/scan_shift_cut_chain.sh
 	! scripts/latency.sh --settings tests/cases/latency_limit_5.conf
 	! scripts/reset_xcheck.sh --patch tests/cases/reset_xcheck_bvalid_no_reset.patch
@@ -255,9 +256,21 @@ image: place
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/$(HOOKS)/image.tcl RUN_LOG_NAME_STEM=3_9_image \
 	  DPIN_IMAGE=$(ROOT)/runs/placed.png OR_ARGS=-gui
 
+# Pictures of a routed run, named by RUN_NAME and PAIR_RUN in their titles
+PYTHON_EXE   ?= python3
+RUN_NAME     ?= $(VARIANT)
+PAIR_RUN     ?= $(RUN_NAME)
+PICTURE_LEFS  = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+
 image-routed: gds
-	klayout -zz -rd gds=$(RESULTS)/6_final.gds -rd png=$(ROOT)/runs/routed.png \
-	  -r $(HOOKS)/routed_image.py
+	$(PYTHON_EXE) $(HOOKS)/routed_image.py --gds $(RESULTS)/6_final.gds --def $(RESULTS)/6_final.def \
+	  --lef $(PICTURE_LEFS) --run $(RUN_NAME) --png runs/routed.png --small-png runs/routed_small.png
+	$(PYTHON_EXE) $(HOOKS)/clock_tree_image.py --def $(RESULTS)/6_final.def \
+	  --lef $(PICTURE_LEFS) --run $(RUN_NAME) --png runs/clock_tree.png
+
+image-routed-top:
+	$(PYTHON_EXE) flow/dpin_pair/routed_image.py --gds $(PAIR_RESULTS)/6_final.gds \
+	  --def $(PAIR_RESULTS)/6_final.def --run $(PAIR_RUN) --png runs/routed_top.png
 
 clean-flow:
 	rm -rf $(WORK_HOME)/*/asap7/dpin_adapter/$(VARIANT) $(STAMPS)
@@ -268,3 +281,6 @@ test:
 
 # The top level's targets
 -include flow/dpin_pair/pair.mk
+
+# The hand-off package
+-include flow/handoff.mk

@@ -5,40 +5,76 @@ Arda-DPIN Integration Notes
 1. Design
 =========
 
-The adapter is delivered as one hard block, ``dpin_adapter``, and the router
-places it twice. The project's top level ``dpin_pair`` shows the intended
-arrangement. Around the two copies it holds a two-entry valid/ready register
-slice on each transport port, one register on each ``cfg_phase`` output and a
-reset synchronizer for those registers. The router's top level must provide
-the same logic at the same points. At the top each copy's ports carry the
-prefix ``a0_`` or ``a1_``, written ``aN_`` below. The ports and registers are
-listed in Arda-DPIN Ports and Registers, and the behaviour is given in the
-datasheet.
+The adapter is delivered as one hard block, ``dpin_adapter``, which the
+router places twice. Each copy takes four lanes from its own receive PHY on
+``rx_clk``, sends USB4 tunneled packets to the transport switch on
+``core_clk`` and is configured over its own AXI4-Lite port. The project's top
+level ``dpin_pair`` shows the intended arrangement. Around the two copies it
+holds a two-entry valid/ready register slice on each transport port, one
+register on each ``cfg_phase`` output and a reset synchronizer for those
+registers, and the router's top level must provide the same logic at the
+same points. At the top each copy's ports carry the prefix ``a0_`` or
+``a1_``, written ``aN_`` below. The ports and registers are described in
+Arda-DPIN Ports and Registers, the behaviour in the datasheet, and the files
+of the package in the Arda-DPIN Hand-off Release Notes.
 
-2. Clocks
+2. Pins
+=======
+
+The outline is 203.90 x 103.95 um. The pins are grouped by edge as listed
+below, and every signal pin is a single shape at the edge.
+
+====== ============================================================ =====
+Edge   Pins                                                         Layer
+====== ============================================================ =====
+west   ``rx_data``, ``rx_valid``, ``rx_clk``, ``rx_rst_n``          M4
+north  ``axi_*``, ``cfg_rst_n``, ``cfg_phase``, ``status_*``        M5
+east   ``pkt_*``, ``pkt_ready``                                     M4
+south  ``core_clk``, ``core_rst_n``, ``scan_*``, ``test_mode``      M5
+====== ============================================================ =====
+
+The abstract blocks M1 to M9 over the whole outline, so the top must route
+around the block on M1 to M7. The pin map below is generated from the
+abstract of the delivered run.
+
+.. include:: handoff/pin_map.rst
+
+3. Clocks
 =========
 
 The clocks that the router supplies are listed below. Every register of the
 block is clocked on the rising edge.
 
-============ ================= ==================== ===================================== ====================
+============ ================= ==================== ===================================== ============
 Port         Source            Pin                  Frequency                             Copies
-============ ================= ==================== ===================================== ====================
+============ ================= ==================== ===================================== ============
 ``core_clk`` router PLL        middle of south edge 1.06 GHz (943 ps)                     shared
 ``rx_clk``   PHY of the link   middle of west edge  303 MHz at UHBR20, 204.5 or 151.5 MHz one per copy
                                                     at the lower rates
 ``scan_clk`` tester            south edge           100 MHz (10 ns), shift mode only      shared
-============ ================= ==================== ===================================== ====================
+============ ================= ==================== ===================================== ============
 
-``rx_clk`` is asynchronous to ``core_clk``, and the top's constraints name
-the two PHY clocks ``a0_rx_clk`` and ``a1_rx_clk``. ``cfg_clk`` is not a
-port. Each copy divides ``core_clk`` by two to make its own ``cfg_clk``, and
-the two copies' ``cfg_clk`` need not be in phase. A reset is clocked into
-its domain only while that domain's clock runs. ``cfg_clk`` runs only while
-``core_clk`` runs, and a reset of the ``rx_clk`` domain completes its FIFO
-flush only once ``rx_clk`` runs (datasheet 7.4).
+``rx_clk`` is asynchronous to ``core_clk``. ``cfg_clk`` is not a port. Each
+copy divides ``core_clk`` by two to make its own ``cfg_clk``, and the two
+copies' ``cfg_clk`` need not be in phase. Each clock enters the block at one
+pin and drives the block's own tree from a root multiplexer beside the pin.
+The insertion delay and skew of every region of every clock, with the
+margin to each limit, are given in the dpin_adapter Clock Table of the
+package.
 
-3. Resets
+``core_clk`` enters each copy at the middle of its south edge, on M5.
+Because ``u_adapter1`` is mirrored, both pins face the channel between the
+copies. The top's ``core_clk`` tree must end in one tap in the channel,
+midway between the two pins, and drive each pin over an equal wire from it,
+so that both copies see the same insertion from the top's clock port. The
+top's own ``core_clk`` registers at the copies' ports (the transport
+slices, the ``cfg_phase`` registers and the router's AXI master) must be
+balanced against the copies' leaves. Their clock must arrive at the tap's
+arrival plus the copies' mean leaf latency, within 47 ps (5% of the core
+period), because the block's port budgets in section 6 count from the
+copies' mean leaf arrival and allow that window.
+
+4. Resets
 =========
 
 The three reset inputs are listed below. Each is asserted low, may assert
@@ -55,10 +91,12 @@ Port           Copies       Clears                                  Ports while 
 ``rx_rst_n``   one per copy lane front ends, FIFO write side        ``rx_data`` and ``rx_valid`` ignored
 ============== ============ ======================================= =====================================
 
-At power-up all three resets are asserted together, which also holds each
-copy's ``cfg_clk`` divider. Once ``core_clk`` and ``rx_clk`` run, the
-resets can be released in any order. Later, any one reset can be used alone
-without the others (datasheet 7.2).
+At power-up all three resets must be asserted together, which also holds
+each copy's ``cfg_clk`` divider. ``cfg_clk`` runs only while ``core_clk``
+runs, and a reset of the ``rx_clk`` domain completes its FIFO flush only
+once ``rx_clk`` runs, so ``core_clk`` and ``rx_clk`` must be running before
+any reset is released. The resets can then be released in any order, and
+later any one of them can be used alone (datasheet 7.2 and 7.4).
 
 Each port stays closed until its domain has clocked the reset in. The AXI
 master must therefore wait for ``axi_awready`` or ``axi_arready`` after
@@ -66,62 +104,96 @@ master must therefore wait for ``axi_awready`` or ``axi_arready`` after
 router's own registers at the ports are reset from ``core_rst_n`` through a
 synchronizer of the router's own.
 
-4. Transport port
-=================
+5. Supply
+=========
 
-Each copy's transport port is an ordinary valid/ready source on
-``core_clk``. A beat moves at a rising edge at which ``pkt_valid`` and
-``pkt_ready`` are both high. While a beat waits, its data and flags hold,
-and ``pkt_valid`` falls before the beat moves only through ``core_rst_n``.
-Packets are sent whole and never interleave. ``pkt_ready`` may change in any
-cycle, and inside the block it reaches flip-flops only.
+The block's supply pins are vertical M9 straps over the height of the core,
+18 for VDD and 19 for VSS, each 1.6 um wide at a 10.8 um pitch. M8 and M9
+carry no signals. The router's bumps connect to these straps. The bumps
+assumed in ``dpin_pair`` are listed below.
 
-A two-entry valid/ready slice must be placed between each copy and the
-transport switch, beside the copy's east pins. The copy's clock insertion
-would otherwise fall inside the switch's budget. The switch then sees an
-ordinary valid/ready port with one more cycle of latency, and no beat is
-lost or repeated when ``pkt_ready`` falls.
+================== ======================================================
+Item               Value
+================== ======================================================
+Bump pitch         21.6 um, in a checkerboard of VDD and VSS
+Pad                16 um, over one M9 strap of the pad's own net
+Source points      five over each pad
+================== ======================================================
 
-5. AXI port
-===========
+The static IR drop is budgeted at 2.5% per rail, split as listed below.
 
-Each copy has its own AXI4-Lite slave port on its own ``cfg_clk``. One write
-and one read may be outstanding at a time, a write must use
-``axi_wstrb`` = ``4'b1111``, and an address outside the register map gives
-SLVERR. Every output changes only at a rising edge of ``cfg_clk``, except
-that the ready and valid outputs fall at once when ``cfg_rst_n`` asserts.
+================================== ====== =============================
+Part                               Budget Measured
+================================== ====== =============================
+inside the block, to its M9 pins   1.3%   1.55% VDD, 1.62% VSS (full-6)
+top, from the bumps to the M9 pins 1.2%   0.93% (pair-3)
+================================== ====== =============================
 
-The router's master runs on ``core_clk``. It must drive its AXI signals and
-sample the copy's AXI outputs only at the ``core_clk`` edges that end a
-cycle with ``aN_cfg_phase`` high, which are the rising edges of that copy's
-``cfg_clk``. The ``cfg_phase`` output passes one register of the top and is
-inverted, so it keeps its meaning at the top's port. Every AXI path then
-has two core cycles. The top's constraints give the AXI ports a two-cycle
-setup multicycle on ``core_clk`` with its hold companion. The block's
-Liberty views show the ``cfg_clk`` registers as ``core_clk`` registers, so
-without it every AXI path would be timed against one core period.
+The block's drop exceeds its share and is an open item of the release.
 
 6. Port budgets
 ===============
 
+6.1 Block
+---------
+
+The stand-alone SDC files of the package time the block with the budgets
+below, in ps. Every delay counts from the register clock pin nearest the
+mean arrival of its clock at the block's registers, named in the SDC as a
+reference pin, except the PHY inputs, which count from the ``rx_clk`` pin.
+Every minimum is 0. Every input is driven by a
+``BUFx2_ASAP7_75t_L`` and every output is loaded with 4 fF. The budgets
+are derived in Arda-DPIN Timing Constraints, section 3.
+
+===== =========================== ============ ============== =====================================
+Mode  Ports                       Clock        Budget         Note
+===== =========================== ============ ============== =====================================
+func  ``rx_data``, ``rx_valid``   ``rx_clk``   1560 input     from the ``rx_clk`` pin
+func  ``pkt_ready``               ``core_clk`` 177 input
+func  ``pkt_*``, ``cfg_phase``    ``core_clk`` 142 output
+func  ``status_*``                ``core_clk`` 577 output
+func  ``axi_*``                   ``cfg_clk``  942 input and  input minimum -80
+                                               output
+func  ``scan_in``                 ``core_clk`` 0 input        static, bounded to 943, no hold check
+func  ``scan_out``                                            bounded to 943, no hold check
+both  ``*_rst_n``                                             bounded to 943, no hold check
+shift every data input and output ``scan_clk`` 2107 input and
+                                               output
+===== =========================== ============ ============== =====================================
+
+A bound is a maximum delay that ignores clock latency. The ``rx_data`` and
+``rx_valid`` budget will count from the ``rx_clk`` pin in place of the mean
+register arrival from the next routed run, so its value is not final.
+
+The reference pins were resolved at the SS corner. At FF, sign-off picks its
+reference pins afresh, and in run full-6 the SS pins lie 1.0 to 1.7 ps ahead
+of the FF mean arrival, which is the difference between the two.
+
+6.2 Top level
+-------------
+
 ``dpin_pair`` is timed with the budgets below, which stand for the router's
-side of each port. The router's top level must meet the same budgets at the
-same points. Every port is driven by a ``BUFx2_ASAP7_75t_L`` and loaded with
-4 fF.
+side of each port, and the router's top level must meet the same budgets at
+the same points.
 
-=============================== ============= ====== =================================
-Ports                           Clock         Budget Note
-=============================== ============= ====== =================================
-``aN_rx_data``, ``aN_rx_valid`` ``aN_rx_clk`` 1.5 ns input delay
-``aN_pkt_ready``                ``core_clk``  425 ps input delay
-``aN_pkt_*`` outputs            ``core_clk``  470 ps output delay
-``aN_axi_*``                    ``core_clk``  755 ps input and output delay, two-cycle
-                                                     setup multicycle
-=============================== ============= ====== =================================
+================================= ============= ===== ====== ===============================
+Ports                             Clock         Input Output Note
+================================= ============= ===== ====== ===============================
+``aN_rx_data``, ``aN_rx_valid``   ``aN_rx_clk`` 1500         from the clock port
+``aN_pkt_ready``                  ``core_clk``  425
+``aN_pkt_*`` outputs              ``core_clk``        470
+``aN_cfg_phase``, ``aN_status_*`` ``core_clk``        470
+``aN_axi_*``                      ``core_clk``  755   755    two-cycle setup multicycle
+data ports in shift               ``scan_clk``  2000  2000
+================================= ============= ===== ====== ===============================
 
-``status_irq`` and ``status_link_up`` are levels on ``core_clk``. They pass
-straight from the copies, and the router should sample them with a register
-of its own before use.
+The router's AXI master runs on ``core_clk``. It must drive its AXI signals
+and sample the copy's AXI outputs only at the ``core_clk`` edges that end a
+cycle with ``aN_cfg_phase`` high, which are the rising edges of that copy's
+``cfg_clk``. Every AXI path then has two core cycles, and the AXI ports
+take a two-cycle setup multicycle on ``core_clk`` with its hold companion.
+``status_irq`` and ``status_link_up`` are levels that the router must
+sample with a register of its own.
 
 7. Placement
 ============
@@ -138,41 +210,53 @@ Instance       Orientation Place
 
 Mirroring ``u_adapter1`` turns its south edge to the north, so both copies'
 ``core_clk`` pins face the channel. ``core_clk`` enters the top on the west
-edge at the channel and runs along it to a point midway between the two
-pins, so both copies see the same insertion from the top's clock port.
+edge at the channel. Each copy has its PHY pins on the west edge and its
+transport pins on the east edge. Its AXI, ``cfg_rst_n`` and status pins are
+on the north edge of ``u_adapter0`` and, because of the mirroring, on the
+south edge of ``u_adapter1``. The transport slice of each copy must be
+placed beside the copy's east pins.
 
-Each copy has its PHY pins on the west edge and its transport pins on the
-east edge. Its AXI, ``cfg_rst_n`` and status pins are on the north edge of
-``u_adapter0`` and, because of the mirroring, on the south edge of
-``u_adapter1``. The top routes signals on M1 to M7 only.
+8. Flat timing
+==============
 
-8. Hand-off views
-=================
+Both levels were also timed flat in OpenSTA, with both copies' netlists
+inside the top, under the conditions listed below.
 
-The views below are delivered for ``dpin_adapter`` after sign-off.
+================== =============================================================
+Item               Condition
+================== =============================================================
+Netlists           sign-off netlists of ``dpin_pair`` (pair-3) and
+                   ``dpin_adapter`` (full-6), the block read once for each copy
+Parasitics         sign-off extraction of both levels, at each corner
+Liberty            kit NLDM at SS and at FF, register files at their typical view
+                   with 10% derates
+Modes              ``func`` and ``shift``, each with the top's SDC
+Clocks             each copy's ``cfg_clk`` added as a divide-by-2 of
+                   ``core_clk`` on the divider's output buffer, all propagated
+Exceptions         the block's crossing and reset bounds, added for each copy
+Port references    the top's own registers, the copies' registers left out
+================== =============================================================
 
-=========== ===========================================================
-View        Contents
-=========== ===========================================================
-GDS         layout of the block
-LEF         outline, pins, routing blockages and the M9 supply pins
-Liberty     timing at the SS, TT and FF corners
-Netlist     routed gate-level Verilog in ASAP7 cells
-SPEF        parasitics of the routed block
-SDC         constraints for the modes ``func`` and ``shift``
-=========== ===========================================================
+In ``func`` the flat hold check misses by 21.4 ps at SS and 17.3 ps at FF,
+on AXI inputs into the copies' ``cfg_clk`` registers. This item is open.
 
-In the mode ``shift``, ``test_mode`` and ``scan_en`` are 1 and every clock of
-the block runs from ``scan_clk``. Each copy has 16 scan chains on
-``aN_scan_in`` and ``aN_scan_out``, and the top's own registers form chains
-of their own on ``scan_in[3:0]`` and ``scan_out[3:0]``.
+9. Test
+=======
 
-9. Power grid
-=============
+Each copy has 20 scan chains (2 on ``rx_clk``, 2 on ``cfg_clk`` and 16 on
+``core_clk`` registers) on ``scan_in[19:0]`` and ``scan_out[19:0]``. The
+mode inputs are listed below.
 
-The block's supply pins are straps on M9. The router's grid and bumps
-connect to these straps, and each bump feeds a source point on every strap
-under it. The static IR drop is budgeted at 2.5% per rail in all, of which
-0.8% is spent inside the block and 1.7% in the top between the bumps and the
-block's M9 pins. The bump pitch is chosen from the first IR run of
-``dpin_pair`` and will then be stated in the datasheet.
+================ ============= =========== =================================================
+Mode             ``test_mode`` ``scan_en`` Clocks
+================ ============= =========== =================================================
+``func``         0             0           ``core_clk``, ``rx_clk`` and the divided ``cfg_clk``
+``shift``        1             1           ``scan_clk`` at every root multiplexer
+================ ============= =========== =================================================
+
+In ``shift`` every clock gate is held open and every scan flip-flop takes
+its scan input. ``test_mode``, ``scan_en`` and ``scan_clk`` are shared by
+both copies, and the top's own registers form chains of their own. Note
+that OpenSTA passes no rising edge through a clock gate whose SE pin is
+held at 1, so a plain OpenSTA session on the ``shift`` SDC reports the gated
+registers as unconstrained.

@@ -16,6 +16,7 @@ UTILIZATION_START = 52.0
 UTILIZATION_TOLERANCE = 1.0
 UTILIZATION_PLACED_MAX = 65.0
 ASPECT = 2.0
+DIE_AREA_MAX = 21200.0
 ASPECT_TOLERANCE = 0.02
 FLUSH_TOLERANCE = 0.1
 EDGE_CLEARANCE = 14.0
@@ -103,10 +104,13 @@ def area(inst):
 
 if settings.get("MAX_ROUTING_LAYER") != SIGNAL_TOP_LAYER:
     fail(f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, not {SIGNAL_TOP_LAYER}")
-if float(settings.get("CORE_UTILIZATION", "0")) != UTILIZATION_START:
-    fail(f"CORE_UTILIZATION is {settings.get('CORE_UTILIZATION')}, not {UTILIZATION_START:g}")
-if abs(float(settings.get("CORE_ASPECT_RATIO", "0")) - 1.0 / ASPECT) > 1e-6:
-    fail(f"CORE_ASPECT_RATIO is {settings.get('CORE_ASPECT_RATIO')}, not {1.0 / ASPECT:g}")
+# The outline is set, not derived from a synthesis.
+for name in ("DIE_AREA", "CORE_AREA"):
+    if len(settings.get(name, "").split()) != 4:
+        fail(f"{name} is not set as four numbers")
+for name in ("CORE_UTILIZATION", "CORE_ASPECT_RATIO"):
+    if name in settings:
+        fail(f"{name} is set, so a new synthesis would move the outline")
 
 # ----------------------------------------------------------------------------
 # Outline and utilization
@@ -119,6 +123,10 @@ print(f"check_place: core {width:.2f} x {height:.2f} um, {core_area:.0f} um2")
 print(f"check_place: cells {len(cells)}, cell area {cell_area:.0f} um2, macro area {macro_area:.0f} um2")
 print(f"check_place: placed utilization {placed:.1f}%")
 
+die_area = um(die.xMax() - die.xMin()) * um(die.yMax() - die.yMin())
+print(f"check_place: die {um(die.xMax() - die.xMin()):.2f} x {um(die.yMax() - die.yMin()):.2f} um, {die_area:.0f} um2")
+if die_area > DIE_AREA_MAX:
+    fail(f"die area {die_area:.0f} um2 is over {DIE_AREA_MAX:g} um2")
 if abs(width / height - ASPECT) > ASPECT_TOLERANCE:
     fail(f"outline is {width / height:.3f}:1, not {ASPECT:g}:1")
 if placed > UTILIZATION_PLACED_MAX:

@@ -31,6 +31,12 @@ if { [info exists ::env(DPIN_TABLE_SKEW)] && $::env(DPIN_TABLE_SKEW) ne "" } {
   set skew_limit $::env(DPIN_TABLE_SKEW)
 }
 
+# Figures under this margin pass but are listed, because closure wants it
+set margin 10.0
+if { [info exists ::env(DPIN_TABLE_MARGIN)] && $::env(DPIN_TABLE_MARGIN) ne "" } {
+  set margin $::env(DPIN_TABLE_MARGIN)
+}
+
 proc plain_name { name } {
   return [string map {\\ "" / .} $name]
 }
@@ -133,6 +139,25 @@ proc summary { values } {
     [expr {$total / $count}]]
 }
 
+# One row of the table and the summary, with its margins to the targets
+proc table_row { corner domain region count sram_count low high mean } {
+  global table summary targets skew_limit margin thin
+  set limit [dict get $targets $domain]
+  set skew [expr {$high - $low}]
+  set high_margin [expr {$limit - $high}]
+  set skew_margin [expr {$skew_limit - $skew}]
+  puts $table [format "%-6s %-6s %-8s %6d %5d %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f" $corner $domain $region \
+    $count $sram_count $low $high $mean $skew $high_margin $skew_margin]
+  puts $summary [join [list $corner $domain $region $count $sram_count \
+    [format %.1f $low] [format %.1f $high] [format %.1f $mean] [format %.1f $skew] \
+    [format %.0f $limit] [format %.1f $high_margin] [format %.0f $skew_limit] [format %.1f $skew_margin]] "\t"]
+  foreach {what value} [list insertion $high_margin skew $skew_margin] {
+    if { $value >= 0 && $value < $margin } {
+      lappend thin [format "%s %s %s %s margin %.1f ps" $corner $domain $region $what $value]
+    }
+  }
+}
+
 set detail [open $::env(DPIN_TABLE_OUT)/sinks_$corner.tsv w]
 puts $detail "domain\tregion\tkind\tlatency_ps\tpin"
 foreach row $rows {
@@ -142,8 +167,12 @@ close $detail
 
 set table [open $::env(DPIN_TABLE_OUT)/clock_table_$corner.txt w]
 puts $table "corner $corner, $parasitics, latency from the clock port in ps (mean of early and late)"
-puts $table [format "%-6s %-6s %-8s %6s %5s %7s %7s %7s %7s" corner domain region sinks srams min max mean skew]
+puts $table [format "%-6s %-6s %-8s %6s %5s %7s %7s %7s %7s %7s %7s" corner domain region sinks srams min max mean skew \
+  max_mgn skew_mgn]
+set summary [open $::env(DPIN_TABLE_OUT)/summary_$corner.tsv w]
+puts $summary "corner\tdomain\tregion\tsinks\tsrams\tmin_ps\tmax_ps\tmean_ps\tskew_ps\tmax_limit_ps\tmax_margin_ps\tskew_limit_ps\tskew_margin_ps"
 set failures {}
+set thin {}
 set srams {}
 set means {}
 foreach domain {core cfg rx} {
@@ -169,15 +198,13 @@ foreach domain {core cfg rx} {
     }
     lassign [summary [dict get $groups $region]] count low high mean
     set sram_count [expr {[dict exists $srams $domain.$region] ? [dict get $srams $domain.$region] : 0}]
-    puts $table [format "%-6s %-6s %-8s %6d %5d %7.1f %7.1f %7.1f %7.1f" $corner $domain $region \
-      $count $sram_count $low $high $mean [expr {$high - $low}]]
+    table_row $corner $domain $region $count $sram_count $low $high $mean
   }
   lassign [summary [dict get $groups all]] count low high mean
   dict set means $domain $mean
   set sram_count [expr {[dict exists $srams $domain.all] ? [dict get $srams $domain.all] : 0}]
   set skew [expr {$high - $low}]
-  puts $table [format "%-6s %-6s %-8s %6d %5d %7.1f %7.1f %7.1f %7.1f" $corner $domain all \
-    $count $sram_count $low $high $mean $skew]
+  table_row $corner $domain all $count $sram_count $low $high $mean
   if { $high > [dict get $targets $domain] } {
     lappend failures [format "%s insertion %.1f ps over %.0f ps" $domain $high [dict get $targets $domain]]
   }
@@ -190,16 +217,22 @@ foreach domain {core cfg rx} {
 if { [dict exists $means cfg] && [dict exists $means core] } {
   set balance [expr {[dict get $means cfg] - [dict get $means core]}]
   puts $table [format "%-6s cfg_clk mean against core_clk mean %+.1f ps" $corner $balance]
+  puts $summary [join [list $corner balance cfg_core 0 0 0 0 [format %.1f $balance] [format %.1f [expr {abs($balance)}]] \
+    0 0 [format %.0f $skew_limit] [format %.1f [expr {$skew_limit - abs($balance)}]]] "\t"]
   if { abs($balance) > $skew_limit } {
     lappend failures [format "cfg_clk mean %+.1f ps from core_clk mean, over %.0f ps" $balance $skew_limit]
   }
 }
 close $table
+close $summary
 
 if { $unknown > 0 } {
   lappend failures "$unknown clock pins have no known root"
 }
 foreach failure $failures {
   puts "clock table: FAIL $corner $failure"
+}
+foreach line $thin {
+  puts "clock table: THIN $line"
 }
 puts "clock table: $corner done, [llength $rows] sinks, [llength $failures] misses"

@@ -2,11 +2,9 @@
 # floorplan.tcl : macros and pins of dpin_adapter
 # ============================================================================
 
-# The outline comes from the flow: CORE_UTILIZATION 52 over the synthesized
-# area (cells plus macros) and CORE_ASPECT_RATIO 0.5. The first netlist has
-# 5,100 um2 of cells and 3,930 um2 of macros, so the core is 9,040 / 0.52 =
-# 17,400 um2, or 186 um by 93 um. Every size below is taken from the core
-# box, so a new netlist moves the regions with it.
+# The outline is set in config.mk from the frozen netlist: 6,394 um2 of
+# cells and 3,933 um2 of macros at 52% give a core of 199.8 by 99.6 um.
+# Every size below is taken from the core box.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

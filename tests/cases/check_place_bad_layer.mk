@@ -4,6 +4,6 @@
 
 # check_place must reject these settings, because signals may not go above
 # M7 while M8 and M9 carry the supply.
-export CORE_UTILIZATION  = 52
-export CORE_ASPECT_RATIO = 0.5
+export DIE_AREA          = 0 0 203.9 103.95
+export CORE_AREA         = 2.052 2.16 201.852 101.79
 export MAX_ROUTING_LAYER = M9
