@@ -107,7 +107,12 @@ set_max_delay 943 -ignore_clock_latency -to $copy_resets
 set_false_path -hold -to $copy_resets
 
 # With scan_en at 0 the chain inputs reach only deselected SI pins and the
-# chain outputs carry no functional data, so both are bounded as static.
+# chain outputs carry no functional data, so both are bounded as static. The
+# inputs still get an arrival on the ideal core_clk edge, because a port
+# without one starts no timed path and the first SI pin of each of the top's
+# own chains would be left unconstrained. The top's chains carry about 480 ps
+# of shift-mode hold buffers, so no tree latency is added ahead of the bound.
+set_input_delay -clock core_clk 0 [get_ports {scan_in[*] a*_scan_in[*]}]
 set_max_delay 943 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 set_max_delay 943 -ignore_clock_latency -to [get_pins {u_adapter*/scan_in[*]}]

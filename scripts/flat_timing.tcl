@@ -86,11 +86,25 @@ if { $mode eq "func" } {
 set copy_inputs [get_ports {a*_cfg_rst_n a*_rx_rst_n}]
 
 # With scan_en at 0 the copies' chain inputs are static, as in the block's
-# SDC, but they still get an arrival, because a port without one starts no
-# timed path and the first SI pin of every chain would be left out.
+# SDC. The top's SDC gives them their arrival and bounds them at the copies'
+# pins, which are no endpoints flat, so the bound moves to the ports.
 if { $mode eq "func" } {
-  set_input_delay -clock core_clk 0 [get_ports {a*_scan_in[*]}]
   set copy_inputs [concat $copy_inputs [get_ports {a*_scan_in[*]}]]
+}
+
+# OpenSTA passes no rising edge through a clock gate whose SE is held at 1,
+# which leaves every register behind the copies' regional gates unclocked in
+# shift mode. The constant goes on the scan flops' SE pins instead, and the
+# tester's scan_en gets an arrival like every other data input, so the gates'
+# enable checks are timed as well.
+if { $mode eq "shift" } {
+  unset_case_analysis [get_ports scan_en]
+  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+  set scan_reference [at_mean_arrival scan_clk]
+  set_input_delay {*}$scan_reference -max 2000 [get_ports scan_en]
+  set_input_delay {*}$scan_reference -min 0    [get_ports scan_en]
+  puts "flat timing: scan_en held at 1 on [llength $scan_flops] scan flops, free at the clock gates"
 }
 set_max_delay 943 -ignore_clock_latency -from $copy_inputs
 set_false_path -hold -from $copy_inputs

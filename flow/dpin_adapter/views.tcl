@@ -16,27 +16,184 @@ file mkdir $handoff
 read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# write_timing_model counts a clock port's driving cell into every arc, so
-# the drivers are kept on the data inputs only.
-rename set_driving_cell set_driving_cell_on_ports
-proc set_driving_cell { args } {
-  set data_inputs {}
-  foreach port [lindex $args end] {
-    if { [get_full_name $port] ni {core_clk rx_clk scan_clk} } {
-      lappend data_inputs $port
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# write_timing_model counts a port's driving cell into every arc from that
+# port. The top's own input buffer drives each pin and is timed there, so no
+# port gets a driver here, data ports included.
+proc set_driving_cell { args } {}
+
+# The port budgets are read without their reference pins, because OpenSTA
+# crashes once cfg_clk, which the AXI budgets name, is deleted below. The
+# model replaces every port budget anyway.
+set ::clock_tree_built 0
+read_sdc $::env(DPIN_SDC_FILE)
+set_propagated_clock [all_clocks]
+read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+
+# ----------------------------------------------------------------------------
+# cfg_clk as a core_clk branch
+# ----------------------------------------------------------------------------
+
+set divider_clock  u_clock_reset/u_divider/u_toggle/CLK
+set divider_input  u_clock_reset/u_divider/u_clock_buffer/A
+set divider_output u_clock_reset/u_divider/u_clock_buffer/Y
+
+# Worst clock arrival at a pin, less the clock edge's own time
+proc clock_arrival { pin transition side } {
+  sta::worst_slack_cmd $side
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set found ""
+  set paths [$vertex path_iterator $transition $side]
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { ![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> clock mark] } {
+      continue
     }
+    set time [expr { [$path arrival] - [[sta::find_clock $clock] time [expr { $mark eq "^" ? "rise" : "fall" }]] }]
+    set found [expr { $found eq "" ? $time : [tcl::mathfunc::$side $found $time] }]
   }
-  set_driving_cell_on_ports {*}[lrange $args 0 end-1] $data_inputs
+  $paths finish
+  if { $found eq "" } {
+    utl::error FLW 943 "no clock arrives at $pin ($transition, $side)"
+  }
+  return $found
 }
 
-set ::clock_tree_built 1
-read_sdc $::env(DPIN_SDC_FILE)
+proc divider_delays {} {
+  set delays {}
+  foreach transition {rise fall} {
+    foreach side {min max} {
+      dict set delays $transition $side [expr { [clock_arrival $::divider_output $transition $side]
+                                               - [clock_arrival $::divider_clock rise $side] }]
+    }
+  }
+  return $delays
+}
+
+proc register_latencies { clocks } {
+  set latencies {}
+  set found [::clock_arrival::latencies]
+  foreach clock $clocks {
+    dict for {pin corners} [dict get $found $clock] {
+      dict set latencies [get_full_name $pin] [lindex [dict values $corners] 0]
+    }
+  }
+  return $latencies
+}
+
+set divided [divider_delays]
+set latencies [register_latencies {core_clk cfg_clk}]
+
+# write_timing_model keeps only clocks that enter at a port, so with cfg_clk
+# on an inner pin the AXI pins get no arcs at all. In this session only, the
+# divider's output buffer is moved onto the divider's own clock net and
+# cfg_clk is deleted. The cfg_clk registers then show as core_clk registers,
+# as the top's two-cycle AXI exceptions expect.
+set block  [ord::get_db_block]
+set toggle [$block findInst u_clock_reset/u_divider/u_toggle]
+set buffer [$block findInst u_clock_reset/u_divider/u_clock_buffer]
+if { $toggle eq "NULL" || $buffer eq "NULL" } {
+  utl::error FLW 941 "the divider's register or output buffer is missing"
+}
+delete_generated_clock [get_clocks cfg_clk]
+set buffer_input [$buffer findITerm A]
+$buffer setDoNotTouch 0
+$buffer_input disconnect
+$buffer_input connect [[$toggle findITerm CLK] getNet]
+set_propagated_clock [all_clocks]
 read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+
+# The move drops the divider's clock-to-output, about 35 ps, from every
+# cfg_clk arc, which hid hold misses at the top. The buffer's arc is
+# annotated with the delay measured before the move, then scaled until
+# that the derated delay matches.
+proc annotate_buffer { delays } {
+  set vertex [lindex [[get_pins $::divider_input] vertices] 0]
+  set edges [$vertex out_edge_iterator]
+  while { [$edges has_next] } {
+    set edge [$edges next]
+    if { [sta::get_full_name [$edge to_pin]] ne $::divider_output } {
+      continue
+    }
+    foreach arc [$edge timing_arcs] {
+      foreach side {min max} {
+        sta::set_arc_delay $edge $arc [sta::cmd_scene] $side [dict get $delays [$arc to_edge_name] $side]
+      }
+    }
+  }
+  $edges finish
+}
+
+foreach pass {annotate scale scale} {
+  set moved [divider_delays]
+  foreach transition {rise fall} {
+    foreach side {min max} {
+      set wanted [dict get $divided $transition $side]
+      set seen   [dict get $moved $transition $side]
+      if { $pass eq "annotate" } {
+        set delay $wanted
+      } else {
+        set delay [expr { [dict get $annotated $transition $side] * $wanted / $seen }]
+      }
+      dict set annotated $transition $side $delay
+    }
+  }
+  annotate_buffer $annotated
+}
+
+set moved [divider_delays]
+foreach transition {rise fall} {
+  foreach side {min max} {
+    set error [expr { [dict get $moved $transition $side] - [dict get $divided $transition $side] }]
+    if { abs([sta::time_sta_ui $error]) > 0.5 } {
+      utl::error FLW 942 "divider delay $transition $side is [sta::time_sta_ui $error] ps off after the move"
+    }
+  }
+}
+
+# Every register must keep its latency.
+set moved_latencies [register_latencies core_clk]
+set worst 0.0
+dict for {pin before} $latencies {
+  if { ![dict exists $moved_latencies $pin] } {
+    utl::error FLW 944 "$pin has no clock after the move"
+  }
+  set worst [expr { max($worst, abs([dict get $moved_latencies $pin] - $before)) }]
+}
+puts [format "views: divider %.1f ps late rise, %d core_clk and cfg_clk registers within %.2f ps of their latency" \
+  [sta::time_sta_ui [dict get $divided rise max]] [dict size $latencies] [sta::time_sta_ui $worst]]
+if { [sta::time_sta_ui $worst] > 1.0 } {
+  utl::error FLW 945 "a register's latency moved by [sta::time_sta_ui $worst] ps"
+}
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
 
 set tag [dict get {slow ss typ tt fast ff} $corner]
 write_timing_model -library_name dpin_adapter_$tag -cell_name dpin_adapter \
   $handoff/dpin_adapter_$tag.lib
 if { $corner eq "slow" } {
-  write_abstract_lef -bloat_occupied_layers $handoff/dpin_adapter.lef
+  set lef_file $handoff/dpin_adapter.lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+
+  # The block has nothing on M9 but its supply pins, so the bloated M9
+  # obstruction is dropped. The top's M9 straps then run over the pins and
+  # join them.
+  set channel [open $lef_file]
+  set text [read $channel]
+  close $channel
+  set obstruction_start [string first "  OBS" $text]
+  set head [string range $text 0 [expr {$obstruction_start - 1}]]
+  set tail [string range $text $obstruction_start end]
+  if { ![regsub {\n    LAYER M9 ;\n( +RECT [^\n]*\n)+} $tail "\n" tail] } {
+    utl::error FLW 946 "no M9 obstruction found in $lef_file"
+  }
+  set channel [open $lef_file w]
+  puts -nonewline $channel $head$tail
+  close $channel
 }
 puts "views: $corner done"

@@ -82,16 +82,28 @@ VIEW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
             DPIN_VIEW_ODB=$(BLOCK_RESULTS)/$(BLOCK_STAGE).odb DPIN_VIEW_DIR=$(PAIR_VIEWS) \
             DPIN_VIEW_SDC=$(ROOT)/constraints/dpin_adapter.sdc
 
-# For the routed block the views wait for the block's own GDS stage.
-pair-views: $(if $(filter 6_final,$(BLOCK_STAGE)),gds)
+# The routed block's views are the hand-off views of its own views stage.
+# A run on an earlier block stage writes estimated views here instead.
+ifeq ($(BLOCK_STAGE),6_final)
+pair-views: views
+	$(call pair_stage,views,$(HANDOFF)/dpin_adapter_ss.lib $(HANDOFF)/dpin_adapter_tt.lib \
+	  $(HANDOFF)/dpin_adapter_ff.lib $(HANDOFF)/dpin_adapter.lef,$(PAIR_VIEWS)/dpin_adapter_fast.lib,\
+	  mkdir -p $(PAIR_VIEWS) \
+	  && cp $(HANDOFF)/dpin_adapter_ss.lib $(PAIR_VIEWS)/dpin_adapter_slow.lib \
+	  && cp $(HANDOFF)/dpin_adapter_tt.lib $(PAIR_VIEWS)/dpin_adapter_typical.lib \
+	  && cp $(HANDOFF)/dpin_adapter_ff.lib $(PAIR_VIEWS)/dpin_adapter_fast.lib \
+	  && cp $(HANDOFF)/dpin_adapter.lef $(PAIR_VIEWS)/dpin_adapter.lef,)
+else
+pair-views:
 	@test -f $(BLOCK_RESULTS)/$(BLOCK_STAGE).odb || \
 	  { echo "pair-views: $(BLOCK_RESULTS)/$(BLOCK_STAGE).odb is missing; run the block's flow first"; exit 1; }
-	$(call pair_stage,views,$(BLOCK_RESULTS)/$(BLOCK_STAGE).odb $(wildcard $(BLOCK_RESULTS)/6_final.spef) \
+	$(call pair_stage,views,$(BLOCK_RESULTS)/$(BLOCK_STAGE).odb \
 	  constraints/dpin_adapter.sdc $(PAIR_FLOW)/block_views.tcl,$(PAIR_VIEWS)/dpin_adapter_fast.lib,\
 	  $(VIEW_ORFS) run CORNERS=slow RUN_LOG_NAME_STEM=views_slow \
 	  && $(VIEW_ORFS) run CORNERS=typical RUN_LOG_NAME_STEM=views_typical \
-	       'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(DPIN_MACRO_LIBS)' \
+	       'TYPICAL_LIB_FILES=$$$$(TC_NLDM_LIB_FILES) $$$$(DPIN_MACRO_LIBS)' \
 	  && $(VIEW_ORFS) run CORNERS=fast RUN_LOG_NAME_STEM=views_fast,)
+endif
 
 # ----------------------------------------------------------------------------
 # Flow stages
@@ -150,12 +162,16 @@ flat-timing:
 	  build/flat_timing/summary.txt,\
 	  PAIR_SIGNOFF=$(PAIR_SIGNOFF) BLOCK_SIGNOFF=$(BLOCK_SIGNOFF) FLAT_OUT=build/flat_timing scripts/flat_timing,)
 
-# A cut core_clk period must make flat timing fail, with setup named.
+# A cut core_clk period must make flat timing fail, with setup named, and
+# closed clock gates with the unconstrained endpoints named.
 flat-timing-cases:
 	! PAIR_SIGNOFF=$(PAIR_SIGNOFF) BLOCK_SIGNOFF=$(BLOCK_SIGNOFF) FLAT_OUT=build/flat_timing/cases \
 	  MODES=func CORNERS=slow FLAT_EXTRA_SDC=tests/cases/flat_timing_cut_period.sdc scripts/flat_timing
 	grep -q '^flat timing: func slow FAIL setup' build/flat_timing/cases/summary.txt
-	@echo "flat-timing-cases: the cut period was rejected"
+	! PAIR_SIGNOFF=$(PAIR_SIGNOFF) BLOCK_SIGNOFF=$(BLOCK_SIGNOFF) FLAT_OUT=build/flat_timing/cases_gates \
+	  MODES=func CORNERS=fast FLAT_EXTRA_SDC=tests/cases/flat_timing_gates_closed.sdc scripts/flat_timing
+	grep -q '^flat timing: func fast FAIL.*check_setup' build/flat_timing/cases_gates/summary.txt
+	@echo "flat-timing-cases: the cut period and the closed gates were rejected"
 
 # The full run of the top needs the block's own full run on the same GDS for
 # the check levels. Flat timing then reads what both runs extracted.
