@@ -174,7 +174,7 @@ HANDOFF := $(ROOT)/build/handoff/dpin_adapter
 # abstract from the SS session. The SPEF is the same at every corner, because
 # the kit has one set of extraction rules.
 views: gds
-	$(call stage,views,$(BACKEND_FILES) $(HOOKS)/views.tcl constraints/dpin_adapter_shift.sdc,$(HANDOFF)/dpin_adapter_ff.lib,\
+	$(call stage,views,$(BACKEND_FILES) $(HOOKS)/views.tcl $(HOOKS)/abstract_lef.tcl constraints/dpin_adapter_shift.sdc,$(HANDOFF)/dpin_adapter_ff.lib,\
 	  mkdir -p $(HANDOFF) \
 	  && $(call one_corner,$(HOOKS)/views.tcl,7_views_slow,slow,DPIN_HANDOFF=$(HANDOFF)) \
 	  && $(call one_corner,$(HOOKS)/views.tcl,7_views_typ,typ,DPIN_HANDOFF=$(HANDOFF)) \

@@ -2,6 +2,7 @@
   "top": "dpin_pair",
   "files": [
     "rtl/dpin_pkg.sv",
+    "rtl/assertion_arm.sv",
     "rtl/axi_slave.sv",
     "rtl/clock_divider.sv",
     "rtl/clock_gate.sv",

@@ -2,6 +2,7 @@
   "top": "dpin_adapter",
   "files": [
     "rtl/dpin_pkg.sv",
+    "rtl/assertion_arm.sv",
     "rtl/axi_slave.sv",
     "rtl/clock_divider.sv",
     "rtl/clock_gate.sv",

@@ -177,23 +177,7 @@ set tag [dict get {slow ss typ tt fast ff} $corner]
 write_timing_model -library_name dpin_adapter_$tag -cell_name dpin_adapter \
   $handoff/dpin_adapter_$tag.lib
 if { $corner eq "slow" } {
-  set lef_file $handoff/dpin_adapter.lef
-  write_abstract_lef -bloat_occupied_layers $lef_file
-
-  # The block has nothing on M9 but its supply pins, so the bloated M9
-  # obstruction is dropped. The top's M9 straps then run over the pins and
-  # join them.
-  set channel [open $lef_file]
-  set text [read $channel]
-  close $channel
-  set obstruction_start [string first "  OBS" $text]
-  set head [string range $text 0 [expr {$obstruction_start - 1}]]
-  set tail [string range $text $obstruction_start end]
-  if { ![regsub {\n    LAYER M9 ;\n( +RECT [^\n]*\n)+} $tail "\n" tail] } {
-    utl::error FLW 946 "no M9 obstruction found in $lef_file"
-  }
-  set channel [open $lef_file w]
-  puts -nonewline $channel $head$tail
-  close $channel
+  source $::env(DPIN_FLOW_DIR)/abstract_lef.tcl
+  write_block_abstract $handoff/dpin_adapter.lef
 }
 puts "views: $corner done"

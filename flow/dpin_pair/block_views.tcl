@@ -102,22 +102,7 @@ puts "block views: $lib_file from [file tail $block_odb] ($parasitics)"
 # The abstract does not depend on the corner, so the slow session writes it.
 if { $corner eq "slow" } {
   set lef_file [file join $view_dir ${block_name}.lef]
-  write_abstract_lef -bloat_occupied_layers $lef_file
-
-  # The block has nothing on M9 but its supply pins, so the bloated M9
-  # obstruction is dropped. The top's M9 straps then run over the pins and
-  # join them.
-  set channel [open $lef_file]
-  set text [read $channel]
-  close $channel
-  set obstruction_start [string first "  OBS" $text]
-  set head [string range $text 0 [expr {$obstruction_start - 1}]]
-  set tail [string range $text $obstruction_start end]
-  if { ![regsub {\n    LAYER M9 ;\n( +RECT [^\n]*\n)+} $tail "\n" tail] } {
-    utl::error FLW 921 "no M9 obstruction found in $lef_file"
-  }
-  set channel [open $lef_file w]
-  puts -nonewline $channel $head$tail
-  close $channel
+  source [file join [file dirname [file normalize [info script]]] .. dpin_adapter abstract_lef.tcl]
+  write_block_abstract $lef_file
   puts "block views: $lef_file"
 }
