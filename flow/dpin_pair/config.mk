@@ -58,8 +58,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 943
 # ----------------------------------------------------------------------------
 
 # Margins around the two copies, in um. The west strip holds the PHY port
-# buffers, the east strip the transport slices, and the north and south
-# strips the AXI port buffers and the cfg_phase registers.
+# buffers, the east strip the transport slices with a cfg_phase register
+# beyond the outer end of each, and the north and south strips the AXI port
+# buffers.
 export DPIN_WEST_STRIP  = 10
 export DPIN_EAST_STRIP  = 14
 export DPIN_NS_STRIP    = 7
@@ -91,6 +92,10 @@ export MACRO_ROWS_HALO_Y   = 1
 export PDN_TCL             = $(DPIN_FLOW)/pdn.tcl
 export POST_PDN_TCL        = $(DPIN_FLOW)/pdn_cut.tcl
 
+# The fences of the top's registers name the flops, which the scan swap
+# creates anew after the floorplan, so they are made as placement starts.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DPIN_FLOW)/fences.tcl
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -118,9 +123,9 @@ export DPIN_SDC_FILE          = $(SDC_FILE)
 export PRE_GLOBAL_ROUTE_TCL   = $(DPIN_ROOT)/flow/dpin_adapter/sdc_after_tree.tcl
 
 # LVT buffers and small clusters, as in the block. No non-default rule,
-# because repair after the tree stops on it (ODB-0445). The cfg_phase
-# registers stand at the north and south edges, beyond the copies, so the
-# builder buffers every 50 um and balances those buffers too.
+# because repair after the tree stops on it (ODB-0445). The transport
+# slices stand some 100 um from the tap between the copies, so the builder
+# buffers every 50 um and balances those buffers too.
 export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets \
                   -distance_between_buffers 50 \
                   -apply_ndr none -root_buf BUFx12f_ASAP7_75t_L \

@@ -98,7 +98,7 @@ pair-views:
 	@test -f $(BLOCK_RESULTS)/$(BLOCK_STAGE).odb || \
 	  { echo "pair-views: $(BLOCK_RESULTS)/$(BLOCK_STAGE).odb is missing; run the block's flow first"; exit 1; }
 	$(call pair_stage,views,$(BLOCK_RESULTS)/$(BLOCK_STAGE).odb \
-	  constraints/dpin_adapter.sdc $(PAIR_FLOW)/block_views.tcl,$(PAIR_VIEWS)/dpin_adapter_fast.lib,\
+	  constraints/dpin_adapter.sdc $(PAIR_FLOW)/block_views.tcl flow/dpin_adapter/abstract_lef.tcl,$(PAIR_VIEWS)/dpin_adapter_fast.lib,\
 	  $(VIEW_ORFS) run CORNERS=slow RUN_LOG_NAME_STEM=views_slow \
 	  && $(VIEW_ORFS) run CORNERS=typical RUN_LOG_NAME_STEM=views_typical \
 	       'TYPICAL_LIB_FILES=$$$$(TC_NLDM_LIB_FILES) $$$$(DPIN_MACRO_LIBS)' \
@@ -115,7 +115,7 @@ pair-floorplan: synth-pair pair-views
 	  $(PAIR_ORFS) do-1_synth do-floorplan,views)
 
 pair-place: pair-floorplan
-	$(call pair_stage,place,$(PAIR_FLOW)/scan_stitch.tcl,$(PAIR_RESULTS)/3_place.odb,\
+	$(call pair_stage,place,$(PAIR_FLOW)/scan_stitch.tcl $(PAIR_FLOW)/fences.tcl,$(PAIR_RESULTS)/3_place.odb,\
 	  $(PAIR_ORFS) do-place,floorplan)
 
 # After the tree and its functional repair, the shift-mode hold of the top's
