@@ -188,7 +188,7 @@ views: gds
 # Measurements and sign-off
 # ----------------------------------------------------------------------------
 
-MEASURES = clock_table gating_share vt_mix utilization macro_hold scan_shift latency.sh reset_xcheck.sh
+MEASURES = clock_table gating_share vt_mix utilization macro_hold scan_shift latency.sh reset_xcheck.sh idle_power
 
 # Every script runs each time, and the target fails if any of them does.
 measure: gds
@@ -209,6 +209,7 @@ measure-cases: gds
 	! $(CASE_OUT) scripts/vt_mix --settings tests/cases/vt_mix_limit_20.conf
 	! $(CASE_OUT) scripts/utilization --settings tests/cases/utilization_tolerance_half.conf
 	! $(CASE_OUT) scripts/macro_hold --settings tests/cases/macro_hold_line_100.conf
+	! $(CASE_OUT) scripts/idle_power --settings tests/cases/idle_power_no_stop.conf
 	$(CASE_OUT) tests/cases/scan_shift_cut_chain.sh
 	! scripts/latency.sh --settings tests/cases/latency_limit_5.conf
 	! scripts/reset_xcheck.sh --patch tests/cases/reset_xcheck_bvalid_no_reset.patch

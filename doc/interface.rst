@@ -82,6 +82,13 @@ moved, ``pkt_data``, ``pkt_first``, ``pkt_last`` and ``pkt_bytes`` hold.
 ``core_rst_n``. Packets are sent whole, one after another, and beats of two
 packets never interleave. ``pkt_ready`` may change in any cycle.
 
+``pkt_bytes`` is 15 in every beat but the last of a packet. In a last beat
+the bytes of ``pkt_data`` above byte ``pkt_bytes`` carry no data. Their values
+are not defined, but they hold with the rest of the beat until it moves.
+While ``pkt_valid`` is low, ``pkt_data``, ``pkt_first``, ``pkt_last`` and
+``pkt_bytes`` are not defined and may change in any cycle. The switch must
+ignore them, and a check of the port must not depend on them.
+
 4. AXI4-Lite port
 =================
 
@@ -149,6 +156,15 @@ registers on ``core_clk`` are STATUS, IRQ, the counters, ACTIVE, and the
 swap state behind SWAP. A ``core_clk`` register is read over a timed path,
 and a write to it reaches it in the core cycle that ends on the next
 ``cfg_clk`` rising edge.
+
+A read returns the value that the register holds in the core cycle ending at
+the acceptance edge. A ``core_clk`` register that changes at that same edge
+is read with its old value in silicon, because ``cfg_clk`` is derived from
+``core_clk`` and the read data register is timed for hold against it. A
+simulation without delays returns the new value, because it updates the
+``core_clk`` registers before the ``cfg_clk`` edge of the same instant. A
+check that can run without delays must therefore accept either value for
+such a read, and software must not depend on which one it gets.
 
 6. Simultaneous events
 ======================

@@ -615,11 +615,15 @@ Egress          east 25%                     packetizer, packet buffer as two fa
 Macros sit flush with the core edge or at least 14 um from it, in R0 or MY
 only, with halos that leave room for about five hold buffers per input on
 their pin edge. Signals may cross the macros on M5 to M7. The grid uses M1
-and M2 rails, M5 and M6 straps every 5.4 um, M5 straps of its own over each
-macro every 2.7 um, and M7, M8 and M9 straps every 10.8 um, with the
-block's supply pins on M9 (18 for VDD, 19 for VSS). M7 keeps nine tracks in
-ten for signals, and M8 and M9 carry power only. The block's static IR drop
-is held to 0.8% per rail and the top's to 1.7%.
+and M2 rails, M5 and M6 straps every 5.4 um, M7 and M9 straps every 10.8
+um and M8 straps every 5.4 um, with the block's supply pins on M9 (18 for
+VDD, 19 for VSS). Each macro has M5 straps of its own every 2.7 um and two
+M7 pairs near its edges, joined down to M6 and up to M8. Away from the
+macros M7 keeps nine tracks in ten for signals, and M8 and M9 carry power
+only. The block's static IR drop
+is held to 1.3% per rail and the top's to 1.2%, which add up to the 2.5% of
+the specification. The first split, 0.8% and 1.7%, was set before any IR
+run and moved after runs full-5 and pair-3.
 
 At the top the two copies are stacked with a 15 um channel between them.
 ``u_adapter1`` is mirrored, so both copies' ``core_clk`` pins face the
@@ -663,7 +667,7 @@ Clock gating                       at least 85% of ``core_clk`` flip-flops behin
 Slot latency                       at most 9 core cycles (section 4.3)
 Threshold-voltage mix              SLVT at most 32% of cells, LVT unrestricted
 Starting utilization               52%
-Static IR drop                     2.5% per rail, 0.8% in the block and 1.7% at the top
+Static IR drop                     2.5% per rail, 1.3% in the block and 1.2% at the top
 ================================== ===================================================
 
 12. Size
@@ -674,3 +678,31 @@ for 2 streams, 34,607 for 3 and 39,860 for 4, and the placed block with 4
 streams holds 36,655 cells (run place-5). ``NUM_STREAMS`` is therefore 4,
 the value nearest the 50,000 placed cells of the estimate. The count by unit
 is in the run record of the first synthesis.
+
+13. Power
+=========
+
+A stream that software leaves disabled is stopped, and its regional clock
+gate stays closed (section 6.3). The registers of its region and its two
+stream buffer macros then receive no clock. This serves the host's idle
+display power budget when fewer than four streams are in use.
+
+The block's power at TT is given below for sustained traffic at UHBR20 with
+``pkt_ready`` held high, with all four streams running and with stream 0
+alone running. Both cases use the same time-slot table, so the link carries
+the same data, and the slots of stopped streams are discarded. The figures
+come from OpenSTA on the routed netlist with its parasitics, with the
+activity of a zero-delay simulation of that netlist in the testbench over
+2,000 core cycles (run full-6).
+
+=============== ================================ ========== ==========
+Streams running Gates open                       Total (mW) Macros (mW)
+=============== ================================ ========== ==========
+4               all six                          105.5      85.3
+1               ingress, stream 0, egress        65.3       51.0
+=============== ================================ ========== ==========
+
+Stopping three streams saves 40.3 mW (38%), or 13.4 mW for each stream,
+and 34.3 mW of the saving is in the stream buffer macros. The macro figures
+come from the kit's register-file Liberty, which charges every clock edge
+the same energy, so they are estimates.

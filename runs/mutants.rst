@@ -109,41 +109,69 @@ HopID from before the HOP write, and at least one packet must arrive. ::
 Each remaining survivor was run through all ten runs with a copy of the
 bench that records every output port of both copies at each core negedge,
 and the record was compared with that of the unmutated design. The copy
-was not kept.
+was not kept. The last full sign-off runs of full-6 and pair-3 left the
+same five survivors. The block's draw numbers them 21, 97 and 102 there,
+and the top's 23 and 29.
 
-B21 and B96 differ only in ``pkt_last`` and ``pkt_bytes`` while
-``pkt_valid`` is low (155 samples for B21, none for B96). While idle, the
-packet buffer shows the descriptor at its read pointer, which is written
-before it is ever offered. B96 acts only in the first cycle of a core reset, and
-a reset that reaches the egress registers for two cycles hides it
-entirely. Arda-DPIN Ports and Registers (section 3) states nothing about
-the transport outputs while ``pkt_valid`` is low, so no check was added.
+=========== =================================================== ===========================================
+ID          Ports that differ                                   Why no port check can fail on it
+=========== =================================================== ===========================================
+B21 (21)    ``pkt_last`` and ``pkt_bytes`` while ``pkt_valid``  the values are not defined while
+            is low, 155 samples                                 ``pkt_valid`` is low
+B96 (97)    none in the ten runs, at most as B21                as B21
+B101 (102)  ``pkt_data`` while ``pkt_valid`` is low and above   neither is defined, and every byte up to
+            ``pkt_bytes`` in a short last beat, 20,840 samples  ``pkt_bytes`` is unchanged
+T23, T29    none                                                the reset value of a drop mask is never read
+=========== =================================================== ===========================================
 
-B101 differs in ``pkt_data`` alone, in 20,840 samples. In every beat with
-``pkt_valid`` high, the bytes up to ``pkt_bytes`` are the same. A stream
-buffer macro holds its last read line, so loading the align register on
-every cycle repeats the line of the stream's last read. Only the unused
-words of a short last beat, which come from carried words alone, change.
+B21 and B96 change the reset value of one packet buffer descriptor. While
+idle, the packet buffer shows the descriptor at its read pointer, which is
+written before it is ever offered, so the change reaches the port only as
+``pkt_last`` and ``pkt_bytes`` with ``pkt_valid`` low. B96 acts only in the
+first cycle of a core reset, and a reset that reaches the egress registers
+for two cycles hides it entirely.
+
+B101 loads the packetizer's align register on every cycle. A stream buffer
+macro holds its last read line, so the extra loads repeat the line of the
+stream's last read, and only the unused words of a short last beat, which
+come from carried words alone, change.
+
+Arda-DPIN Ports and Registers (section 3) now states that the transport
+outputs are not defined while ``pkt_valid`` is low, and that the bytes above
+``pkt_bytes`` carry no data. The three block mutants change nothing else, so
+every sample they produce is one that the unmutated design may also legally
+produce. A port check that failed on them would reject a design that meets
+the interface. They stay as survivors.
 
 T23 and T29 change no port sample in any run, and they cannot. A line's
 drop mask reaches a packet flag only if the line lies in the window of a
 packet, and a stream is eligible only once every word of that window has
 been written since its last clear or reset. Each line write rewrites its
-mask, so a mask left from before the clear is never read. The proof did
-not finish within its minute.
+mask, so a mask left from before the clear is never read. The reset of the
+masks is therefore redundant. The proof did not finish within its minute,
+and only a longer proof or the removal of the reset from the RTL would
+settle them.
 
-5. Not checked
-==============
+5. Reads at a coinciding edge
+=============================
 
-A read of a ``core_clk`` register accepted at the ``cfg_clk`` edge that
-follows a clear was tried first as the check for B19. In silicon the read
-data register takes the count at that edge before the clear lands, and
-returns the old count. In the zero-delay simulation, ``cfg_clk`` is
-generated from a ``core_clk`` flip-flop, so the ``cfg_clk`` registers
-sample after the ``core_clk`` registers of the same edge have changed. The read returned 0
-with and without the mutant, so that check was dropped. The same ordering
-applies to every ``core_clk`` value read over AXI, in RTL and in a netlist
-without delays.
+A read of a ``core_clk`` register accepted at the ``cfg_clk`` edge where
+the register changes returns the old value in silicon. In the zero-delay
+simulation, ``cfg_clk`` is generated from a ``core_clk`` flip-flop, so the
+``cfg_clk`` registers sample after the ``core_clk`` registers of the same
+edge have changed, and the read returns the new value. A check of B19
+built on such a read was tried first and dropped, because it returned the
+new value with and without the mutant.
 
-The idle values of the transport outputs and the unused bytes of a short
-last beat remain unchecked until the interface document defines them.
+Arda-DPIN Ports and Registers (section 5) now allows either value for such
+a read. The ``streams`` run reads CNT_PKT[0] at the edge where a clear
+lands, and fails on any value other than the count before the clear or 0,
+and on a read accepted at any other edge. In the zero-delay simulation
+both copies read 0. The check was seen to fail on a copy of the RTL whose
+read multiplexer inverts bit 0 of CNT_PKT while its clear is pending, and
+that copy was not kept. ::
+
+  BENCH ERROR at 14272.305 ns: copy 0: CNT_PKT[0] read at its clear edge returned 00000001, expected 0000004a or 0
+
+Which value silicon returns is not checked, since that needs a simulation
+with delays.

@@ -2413,12 +2413,79 @@ module tb_adapter_agent
     end
   endtask
 
+  // A counter clear reaches CNT_PKT[0] at the cfg_clk edge after the write's
+  // acceptance, and the read is accepted at exactly that edge. Silicon
+  // returns the count and a simulation without delays returns 0, so both
+  // are taken and any other value fails.
+  task automatic read_at_clear_edge();
+    logic [31:0] count;
+    logic [31:0] value;
+    longint      write_accepted;
+    longint      read_accepted;
+    int          guard;
+
+    read_register(packets_address(0), count);
+    if (count[15:0] == 16'h0) begin
+      fail($sformatf("%s: CNT_PKT[0] is 0 ahead of the read at the clear edge", name));
+      return;
+    end
+
+    guard = 0;
+    present_write(packets_address(0), 32'h0);
+    while (axi_awready !== 1'b1 && guard < 400) begin
+      @(negedge core_clk);
+      guard++;
+    end
+    axi_araddr  = packets_address(0);
+    axi_arvalid = 1'b1;
+    await_write_acceptance(guard);
+    write_accepted = core_cycle;
+    axi_awvalid    = 1'b0;
+    axi_wvalid     = 1'b0;
+
+    while (axi_arready !== 1'b1 && guard < 400) begin
+      @(negedge core_clk);
+      guard++;
+    end
+    while (axi_arready === 1'b1 && guard < 400) begin
+      @(negedge core_clk);
+      guard++;
+    end
+    read_accepted = core_cycle;
+    axi_arvalid   = 1'b0;
+    axi_rready    = 1'b1;
+    while (axi_rvalid !== 1'b1 && guard < 400) begin
+      @(negedge core_clk);
+      guard++;
+    end
+    value = axi_rdata;
+    while ((axi_rvalid === 1'b1 || axi_bvalid === 1'b1) && guard < 400) begin
+      @(negedge core_clk);
+      guard++;
+    end
+    axi_rready = 1'b0;
+    axi_bready = 1'b0;
+
+    if (guard >= 400) fail($sformatf("%s: read at the clear edge did not complete", name));
+    else if (read_accepted - write_accepted != 2) begin
+      fail($sformatf("%s: read accepted %0d core cycles after the clear, expected 2", name, read_accepted - write_accepted));
+    end
+    else if (value !== count && value !== 32'h0) begin
+      fail($sformatf("%s: CNT_PKT[0] read at its clear edge returned %08h, expected %08h or 0", name, value, count));
+    end
+    $display("BENCH NOTE %s: CNT_PKT[0] read at its clear edge returned %08h, count %08h", name, value, count);
+    model.clear_packets_sent(0);
+    packets_received[0] = 0;
+    expect_register(packets_address(0), 32'h0, "CNT_PKT[0] after the clear");
+  endtask
+
   // Payloads whose last beat holds 4, 8, 12 and 16 bytes, with pkt_ready
   // held low long enough to fill every descriptor. Copy 0 has short
   // payloads of all four sizes and must pair each with every descriptor.
   task automatic last_beat_phase();
     int lengths [4];
     irq_clear_timing();
+    read_at_clear_edge();
     clear_counters();
     if (copy_index == 0) begin
       lengths = '{4, 8, 12, 16};
@@ -2827,7 +2894,7 @@ module tb_adapter_agent
       case (command)
         CMD_START_CLOCK:     start_clock(command_argument0, command_argument1);
         CMD_RELEASE_RX:      release_rx_reset();
-        CMD_BRING_UP:        standard_bring_up();
+        CMD_BRING_UP:        standard_bring_up(command_argument0 == 0 ? 4'hF : 4'(command_argument0));
         CMD_BRING_UP_SINGLE: bring_up(4'b0001, 252, 252, 252, 252, 63, 0, 0, 0);
         CMD_TRAFFIC:         traffic(command_argument0);
         CMD_SETTLE:          settle();

@@ -410,6 +410,40 @@ module tb_dpin_pair;
     both(CMD_FINISH, 0, 0, "ready_toggle");
   endtask
 
+  // Sustained traffic with every stream or stream 0 alone enabled, and the
+  // same time-slot table in both cases. The power window lies well inside
+  // the traffic, and the run fails if the link falls idle before it ends.
+  bit power_window = 0;
+
+  task automatic run_power();
+    int  streams;
+    int  window_cycles;
+    int  mtps;
+    real window_start;
+    if (!$value$plusargs("power_streams=%d", streams)) streams = 4;
+    if (!$value$plusargs("power_cycles=%d", window_cycles)) window_cycles = 2000;
+    if (!$value$plusargs("power_mtps=%d", mtps)) mtps = 60 + window_cycles / 20;
+    if (streams != 1 && streams != 4) fail($sformatf("power_streams must be 1 or 4, not %0d", streams));
+
+    both(CMD_BRING_UP, (streams == 1) ? 1 : 15);
+    agent0.set_ready(READY_HIGH, 0);
+    agent1.set_ready(READY_HIGH, 0);
+    agent0.post(CMD_TRAFFIC, mtps);
+    agent1.post(CMD_TRAFFIC, mtps);
+
+    wait_cycles(600);
+    window_start = $realtime;
+    power_window = 1;
+    wait_cycles(window_cycles);
+    power_window = 0;
+    $display("POWER window %0.3f %0.3f ns, %0d streams", window_start, $realtime, streams);
+    if (agent0.rx_queue.size() == 0 || agent1.rx_queue.size() == 0)
+      fail("link traffic ended inside the power window");
+
+    wait_agents();
+    both(CMD_FINISH, 0, 0, "power");
+  endtask
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -460,6 +494,7 @@ module tb_dpin_pair;
       "swap":         run_swap();
       "errors":       run_errors();
       "ready_toggle": run_ready_toggle();
+      "power":        run_power();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
 
