@@ -149,16 +149,41 @@ grt: cts
 	  $(BACKEND) do-5_1_grt,cts)
 
 route: grt
-	$(call stage,route,$(BACKEND_FILES),$(RESULTS)/5_route.odb,\
-	  $(BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,grt)
+	$(call stage,route,$(BACKEND_FILES),$(RESULTS)/5_3_fillcell.odb,\
+	  $(BACKEND) do-5_2_route do-5_3_fillcell,grt)
+
+# Timing ECO on the routed block, in one-corner sessions as after the tree:
+# hold in shift mode at both corners and in functional mode at the fast one,
+# then hold, setup and slew in functional mode at the slow corner. The last
+# session routes again if any net was rebuilt, fills, and writes 5_route.odb.
+ECO_STEPS = 5_3_fillcell:5_4_eco_shift_slow:shift:slow 5_4_eco_shift_slow:5_5_eco_shift_fast:shift:fast \
+            5_5_eco_shift_fast:5_6_eco_func_fast:func:fast 5_6_eco_func_fast:5_7_eco_func_slow:func:slow
+
+eco: route
+	$(call stage,eco,$(BACKEND_FILES) $(HOOKS)/eco.tcl $(HOOKS)/eco_route.tcl \
+	  constraints/dpin_adapter_shift.sdc,$(RESULTS)/5_route.odb,\
+	  rm -f $(RESULTS)/5_route.odb \
+	  && for step in $(ECO_STEPS); do \
+	       IFS=: read -r input output mode corner <<< "$$step"; \
+	       sdc=$(abspath $(SDC_FILE)); \
+	       [ $$mode = shift ] && sdc=$(ROOT)/constraints/dpin_adapter_shift.sdc; \
+	       $(call one_corner,$(HOOKS)/eco.tcl,$$output,$$corner,\
+	         DPIN_ECO_MODE=$$mode DPIN_ECO_SDC=$$sdc \
+	         DPIN_ECO_INPUT=$(RESULTS)/$$input.odb DPIN_ECO_OUTPUT=$(RESULTS)/$$output.odb) \
+	       && grep -q "^eco: $$mode $$corner done" $(LOGS)/$$output.log || exit 1; \
+	     done \
+	  && $(call one_corner,$(HOOKS)/eco_route.tcl,5_8_eco_route,slow,\
+	       DPIN_ECO_INPUT=$(RESULTS)/5_7_eco_func_slow.odb DPIN_ECO_OUTPUT=$(RESULTS)/5_route.odb) \
+	  && grep -q '^eco route: done' $(LOGS)/5_8_eco_route.log \
+	  && $(BACKEND) do-5_route.sdc,route)
 
 # The stock report reads one SPEF for both corners. final_timing.tcl reads
 # it for the loaded corner, one corner a session.
-final: route
+final: eco
 	$(call stage,final,$(BACKEND_FILES) $(HOOKS)/layer_rc.tcl $(HOOKS)/final_timing.tcl,$(REPORTS)/6_timing_fast.rpt,\
 	  $(BACKEND) do-finish \
 	  && $(call one_corner,$(HOOKS)/final_timing.tcl,6_9_timing_slow,slow) \
-	  && $(call one_corner,$(HOOKS)/final_timing.tcl,6_9_timing_fast,fast),route)
+	  && $(call one_corner,$(HOOKS)/final_timing.tcl,6_9_timing_fast,fast),eco)
 
 gds: final
 	$(call stage,gds,$(BACKEND_FILES),$(RESULTS)/6_final.gds,\

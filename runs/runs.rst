@@ -74,6 +74,12 @@ The runs that decided something are described in these records:
 * ``gatesim_reset.rst``: the joint-reset fault that the gate simulation found, and its fix (full-5, full-6).
 * ``shift_hold.rst``: the scan-input hold misses in shift mode, an ECO attempt and the flow changes (full-5, full-6).
 * ``pair_full.rst``: the top level to GDS on the routed block's views (pair-2, pair-3).
+* ``ir_drop.rst``: where the block's drop sat, the grids tried on full-6's placement, and the drop map ``ir_drop.png``.
+* ``interface_timing.rst``: the views' missing divider delay, flat timing against the top, and the unconstrained endpoints (full-6, pair-3).
+* ``pair_regions.rst``: fences for the top's own registers (fence-1 to fence-6).
+* ``eco_stage.rst``: the scripted ECO stage on the routed block and the cause of the first attempt's failure (full-6).
 
-The layout of the latest placement is in ``placed.png``, and the routed
-layout of full-3 (M2 to M7) is in ``routed.png``.
+The layout of the latest placement is in ``placed.png``. The routed block,
+its clock tree and the routed top are drawn in ``routed.png``,
+``clock_tree.png`` and ``routed_top.png`` by the scripts that each
+picture's title names, and ``routed_small.png`` is the README's picture.
