@@ -58,9 +58,12 @@ report_checks -path_delay min_max -digits 1
 # What this session repairs
 # ----------------------------------------------------------------------------
 
-# Hold in every session. Setup and slew only in functional mode at the slow
-# corner, which is the last session and sees every hold buffer before it.
-set repair_hold  [expr {$hold_wns < 0}]
+# Hold in every session, and in shift mode already within 10 ps of a miss,
+# since shift hold cells cost nothing in a 10 ns cycle. Setup and slew only
+# in functional mode at the slow corner, which is the last session and sees
+# every hold buffer before it.
+set hold_floor   [expr {$mode eq "shift" ? 10.0 : 0.0}]
+set repair_hold  [expr {$hold_wns < $hold_floor}]
 set repair_setup [expr {$mode eq "func" && $corner eq "slow" && $setup_wns < 0}]
 set repair_drv   [expr {$mode eq "func" && $corner eq "slow" && $drv_count > 0}]
 
@@ -129,7 +132,7 @@ global_route -start_incremental
 # shift-mode session placed.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 if { $repair_hold } {
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -verbose
+  repair_timing -hold -hold_margin [expr {$mode eq "shift" ? 20 : 10}] -max_buffer_percent 5 -verbose
 }
 if { $repair_drv } {
   repair_design -slew_margin 0 -cap_margin 0
