@@ -26,7 +26,9 @@ FLOW_ARGS ?=
 # DFFLQx4 have no scan twin.
 DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own make runs serially under a parallel make of ours, since it
+# would otherwise start the goals of one call side by side.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(ROOT)/flow/dpin_adapter/config.mk \
        WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(abspath $(RTL_FILES))" \
@@ -110,7 +112,7 @@ place-gate:
 
 # From the tree on, the flow reads backend.mk, which includes config.mk. A
 # change to the back-end settings then reruns nothing before the tree.
-BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+BACKEND = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
           DESIGN_CONFIG=$(ROOT)/flow/dpin_adapter/backend.mk \
           WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) \
           DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(abspath $(RTL_FILES))" \

@@ -204,7 +204,28 @@ at SS, +6.2 ps at FF, +10.0 ps in functional mode at FF). The route session
 found no rebuilt net and did not route, and ``filler_placement`` placed no
 cell. The stage took 4.8 minutes.
 
-4. Unchecked
+4. Extraction damages the wires
+===============================
+
+The first full run with the stage, full-7, found nothing to repair in any
+session, and its sign-off then failed routing, DRC and LVS: 15,654 M2 area
+faults, 11,318 V1 enclosure faults and 146 shapes of the database missing
+from the GDS, on a route that had ended with 0 markers. Each session had
+written back the database it had extracted. OpenRCX rewrites the wires as
+it extracts them, merging segments and dropping the router's patches. A
+DEF written after ``extract_parasitics`` on full-7's routed database holds
+565 patches and 144,440 segments, against 93,396 and 1,172,391 before.
+
+The same damage explains why every earlier attempt that kept the routed
+wires of untouched nets drew hundreds of thousands of markers, and why the
+full reroute worked. A session that repairs nothing now passes its input
+on as a file copy. A session that repairs marks the block, and the route
+session then routes every signal net again, whether or not a net was
+rebuilt. The sessions after a repair still extract the merged wires, which
+changes their resistance and capacitance little, but their figures are not
+those of a fresh route.
+
+5. Unchecked
 ============
 
 Only the slack and routing checks of sign-off were run. The DRC, LVS and

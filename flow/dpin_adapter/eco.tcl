@@ -67,11 +67,19 @@ set repair_hold  [expr {$hold_wns < $hold_floor}]
 set repair_setup [expr {$mode eq "func" && $corner eq "slow" && $setup_wns < 0}]
 set repair_drv   [expr {$mode eq "func" && $corner eq "slow" && $drv_count > 0}]
 
+# OpenRCX rewrites the routed wires as it extracts them, merging segments
+# and dropping the router's patches (run full-7: 93,396 patches before, 565
+# after, and 15,654 M2 area faults at sign-off). A session that repairs
+# nothing therefore passes its input on untouched, and one that repairs
+# marks the block so that every wire is routed again.
 if { !$repair_hold && !$repair_setup && !$repair_drv } {
   puts "eco: $mode $corner, nothing to repair"
-  write_db $::env(DPIN_ECO_OUTPUT)
+  file copy -force $::env(DPIN_ECO_INPUT) $::env(DPIN_ECO_OUTPUT)
   puts "eco: $mode $corner done"
   exit
+}
+if { [odb::dbBoolProperty_find $block dpin_eco_repaired] eq "NULL" } {
+  odb::dbBoolProperty_create $block dpin_eco_repaired 1
 }
 
 # ----------------------------------------------------------------------------

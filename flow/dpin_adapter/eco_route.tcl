@@ -34,7 +34,8 @@ foreach net [$block getNets] {
     incr open_nets
   }
 }
-puts "eco route: [llength $signal_nets] signal nets, $open_nets rebuilt"
+set repaired [expr {[odb::dbBoolProperty_find $block dpin_eco_repaired] ne "NULL"}]
+puts "eco route: [llength $signal_nets] signal nets, $open_nets rebuilt, repaired $repaired"
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -47,7 +48,7 @@ set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
 set antenna_report $::env(REPORTS_DIR)/5_eco_antennas.log
 file delete -force $drc_report $antenna_report
 
-if { $open_nets > 0 } {
+if { $repaired } {
   set start [clock seconds]
   foreach net $signal_nets {
     set wire [$net getWire]

@@ -18,7 +18,7 @@ PAIR_SDC := constraints/dpin_pair.sdc constraints/dpin_pair_shift.sdc
 BLOCK_RESULTS := $(ROOT)/build/flow/dpin_adapter/results/asap7/dpin_adapter/base
 BLOCK_STAGE   ?= 6_final
 
-PAIR_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+PAIR_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
             DESIGN_CONFIG=$(ROOT)/$(PAIR_FLOW)/config.mk \
             WORK_HOME=$(PAIR_HOME) FLOW_VARIANT=base NUM_CORES=$(PAIR_CORES) \
             DONT_USE_CELLS="$(DONT_USE)" DPIN_VIEWS=$(PAIR_VIEWS)
@@ -75,7 +75,7 @@ synth-pair:
 
 # One openroad session for each corner, because a session with several
 # corners gives every view the slow clock-to-output.
-VIEW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+VIEW_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
             DESIGN_CONFIG=$(ROOT)/flow/dpin_adapter/config.mk \
             WORK_HOME=$(PAIR_VIEWS)/work FLOW_VARIANT=base \
             RUN_SCRIPT=$(ROOT)/$(PAIR_FLOW)/block_views.tcl \
