@@ -31,6 +31,7 @@ place-v2  1caed9d       3_5, gate passed +145.6    0      -8.9     n/a       n/a
 full-4    9cbe38c       6_final          +13.7     0      +10.6    0         0     7,446      54,896
 full-5    8e890d3       6_final, GDS     +22.2     0      +6.4     0         0     7,444      54,897
 full-6    9c9f801       6_final, GDS     +29.3     0      +5.2     0         0     7,458      55,136
+full-7    cd4ba0f       6_final, GDS     +75.0     0      +7.2     0         0     7,523      55,515
 ========= ============= ================ ========= ====== ======== ========= ===== ========== ======
 
 Cells of synth-1 are all standard cells of the netlist. Cells of place-4
@@ -54,6 +55,14 @@ is built from the corrected RTL with the changed hold sessions
 (``shift_hold.rst``). Full-5 and full-6 ran on 8 threads, from synthesis
 to the hand-off views in 65 and 48 minutes (full-6 reused the synthesis,
 floorplan and placement of its first start).
+
+Full-7 was built in the working tree from the files of commit cd4ba0f, with
+the ECO stage of a2d9b37 added after routing. It is the first run with the
+fixed outline, the project's synthesis script, the new grid, the LVT clock
+cells and the block budgets of that day. Its ECO sessions wrote back
+extracted databases and so damaged the routed wires (``eco_stage.rst``,
+section 4), which its sign-off found (``signoff_full.rst``, section 8).
+Synthesis to routing took 52 minutes on 8 threads.
 
 2. Records
 ==========

@@ -170,3 +170,44 @@ again in full with ``--record`` after the block's second run:
    fail dpin_adapter: build/signoff/dpin_adapter_full/report.json says OPEN [open: listed at the block's level]
 
 Every remaining failure at both levels has its row in ``signoff/pending``.
+
+8. Runs full-7 and pair-4
+=========================
+
+Full-7 is the block built from commit 98bcfe1's flow files with the grid,
+budget, clock-tree, synthesis and ECO changes of that day, on 8 threads in
+the working tree. Pair-4 is the top with the fences of ``pair_regions.rst``
+on full-7's hand-off views. Both were judged in full:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dpin_adapter (not signed off): 25 passed; failed: routing, drc, lvs, record
+   fail gds/wires: 146 wires, vias or pins of the database are missing from the GDS
+   fail rules/Min_Area/M2: 15654 in .../routing/violations.txt
+   SIGNOFF FAIL dpin_pair (not signed off): 27 passed; failed: drc, levels, record
+
+The route itself had ended with 0 markers. The ECO stage found nothing to
+repair, and each of its sessions wrote back the database it had extracted.
+OpenRCX rewrites the wires as it extracts them, so the router's patches
+were lost (``eco_stage.rst``, section 4). The top's DRC faults all lie
+inside the copies. Every other check passed at both levels, among them the
+items that stood open after full-6 and pair-3, as listed below.
+
+=================================== ================== ==================
+Item                                full-6 / pair-3    full-7 / pair-4
+=================================== ================== ==================
+block IR drop, VDD / VSS            1.55% / 1.62%      1.03% (worst rail)
+block RTL comparison                1,108 unmatched    pass
+block shift hold, SS                -56.4 ps           +16.4 ps
+block setup SS / hold FF            +26.8 / +5.2 ps    +75.5 / +5.2 ps
+top slew, SE pin / clock pin TT     391 / 123.5 ps     pass / pass
+top gate simulation                 0 of 20            20 of 20
+top setup SS / hold FF              +18.0 / +16.7 ps   +24.9 / +21.9 ps
+top IR drop                         0.93%              0.73%
+=================================== ================== ==================
+
+The block's worst hold (+5.2 ps) is an ``axi_rdata`` output in shift mode
+at FF, under the 10 ps that shift endpoints must keep. The shift sessions
+after the tree now repair to 30 ps. The record figures of both runs were
+written to ``signoff.csv`` from their reports, and the next run was made
+from a clean checkout (section 9).
