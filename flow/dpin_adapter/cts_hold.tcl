@@ -47,11 +47,13 @@ if { $mode eq "shift" } {
 # The SRAM inputs need about 50 ps of hold each, five buffers an input, so
 # the kit's hold cells are freed here and the buffer limit is raised. Routing
 # took up to 14 ps of hold from the SRAM inputs at the fast corner, hence the
-# 20 ps margin there. Shift mode keeps 30 ps at both corners, since its
-# hold cells cost nothing in a 10 ns cycle and routing took up to 15 ps
-# from the output ports' hold in shift mode (run full-7: 19.8 to 5.2 ps).
+# 20 ps margin there. Routing took up to 15 ps from the output ports' hold
+# in shift mode at the fast corner (run full-7: 19.8 to 5.2 ps), so shift
+# mode keeps 30 ps there. At the slow corner shift mode keeps 20 ps, because
+# these cells also lie on the chains' SI paths, which functional mode times
+# against one core period (30 ps there left 2.5 ps of setup after the tree).
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-set margin [expr {$mode eq "shift" ? 30 : ($corner eq "fast" ? 20 : 10)}]
+set margin [dict get {func,fast 20 func,slow 10 shift,fast 30 shift,slow 20} $mode,$corner]
 repair_timing -hold -hold_margin $margin -max_buffer_percent 40 -verbose
 
 # No session but the functional one at the slow corner sees what the others'
