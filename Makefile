@@ -35,7 +35,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
        SDC_FILE=$(abspath $(SDC_FILE)) $(FLOW_ARGS)
 
 .PHONY: all ci test lint bench synth floorplan place place-gate check-place check-place-cases timing image clean-flow \
-        cts grt route final gds views measure signoff-adapter signoff image-routed image-routed-top measure-cases handoff handoff-cases eco
+        cts grt route final gds views measure signoff-adapter signoff image-routed image-routed-top ir-map measure-cases handoff handoff-cases eco
 
 all: lint bench place check-place check-place-cases timing
 
@@ -295,6 +295,10 @@ image-routed: gds
 	  --lef $(PICTURE_LEFS) --run $(RUN_NAME) --png runs/routed.png --small-png runs/routed_small.png
 	$(PYTHON_EXE) $(HOOKS)/clock_tree_image.py --def $(RESULTS)/6_final.def \
 	  --lef $(PICTURE_LEFS) --run $(RUN_NAME) --png runs/clock_tree.png
+
+# The drop map of the block's last full sign-off run
+ir-map:
+	$(PYTHON_EXE) scripts/drop_map.py "$(RUN_NAME), VSS=build/signoff/dpin_adapter_full:VSS" --out runs/ir_drop.png
 
 image-routed-top:
 	$(PYTHON_EXE) flow/dpin_pair/routed_image.py --gds $(PAIR_RESULTS)/6_final.gds \

@@ -8,7 +8,8 @@ Arda-DPIN Architecture Review Record
 The architecture plan of the adapter was reviewed before design work began,
 by reviewers who had no part in writing it. A first review raised thirteen
 findings (DR-1 to DR-13) and a second review six further cases (R2-1 to
-R2-6). Each case below has a decision, and the decisions that set behaviour
+R2-6). A third review read the landed runs and raised ten more (R3-1 to
+R3-10). Each case below has a decision, and the decisions that set behaviour
 now stand in the datasheet or in Arda-DPIN Ports and Registers. Each
 decision names the testbench run or flow check that covers it. Testbench
 runs are named by their ``+test=`` argument.
@@ -69,7 +70,7 @@ DR-6  high     With 252-byte payloads the packets of    The packetizer keeps eac
 DR-7  medium   The two halves of a word pass in         Latency is counted to the later half of  latency script, worst slot
                consecutive cycles, so slots 4 to 7      the word, and one spare stage is kept    position of a word
                reach the accumulator a cycle after      for the broadcast register (datasheet
-               slots 0 to 3. Two reserved wire stages   4.3 and section 4.1 below).
+               slots 0 to 3. Two reserved wire stages   4.3 and section 5.1 below).
                on top of that exceed the limit of 9
                cycles.
 
@@ -107,16 +108,17 @@ DR-11 medium   Sixteen macros with 78 driven inputs and The repair line is 9,000
                3.8 um pin channel per pair.             stage 2 and the accumulators (datasheet
                                                         4.1 and 9).
 
-DR-12 medium   A corrupted length byte larger than the  Superseded by R2-2 (section 4.3).        ``errors``
+DR-12 medium   A corrupted length byte larger than the  Superseded by R2-2 (section 5.3).        ``errors``
                stream's slots in that MTP lets fill
                bytes pass as payload with no error.
 
-DR-13 medium   Scaling the PDK's one measured case      The IR drop is split into 0.8% for the   IR check of
-               (2.7% at 1.6 W/mm2 with bumps 50 um      block and 1.7% for the top, per rail.    ``dpin_adapter`` and
-               apart, one source point each) to this    Each bump feeds a source point on every  ``dpin_pair``
-               block's density gives at least 1.7% for  strap under it, and the pitch is set
-               the top with bumps at 40 um.             from the first IR run (datasheet 9 and
-                                                        section 4.4).
+DR-13 medium   Scaling the PDK's one measured case      The IR drop is split between the block   IR check of
+               (2.7% at 1.6 W/mm2 with bumps 50 um      and the top, per rail. Each bump feeds a ``dpin_adapter`` and
+               apart, one source point each) to this    source point on every strap under it,    ``dpin_pair``
+               block's density gives at least 1.7% for  and the pitch is set from the first IR
+               the top with bumps at 40 um.             run. The split, first 0.8% and 1.7%, is
+                                                        now 1.3% and 1.2% (datasheet 9 and
+                                                        section 5.4).
 ===== ======== ======================================== ======================================== ===========================
 
 3. Second review
@@ -170,10 +172,71 @@ R2-6  high     With ``core_rst_n`` and ``cfg_rst_n``    A port-enable flip-flop,
                port in reset.
 ===== ======== ======================================== ======================================== ===========================
 
-4. Notes
+4. Review of the landed runs
+============================
+
+A later review read the landed runs full-6 and pair-3 (layout pictures, run
+records, constraints, flow settings and the pending list). Its findings and
+decisions are listed below.
+
+===== ======== ======================================== ======================================== ===========================
+ID    Severity Case                                     Decision                                 Covered by
+===== ======== ======================================== ======================================== ===========================
+R3-1  medium   The flow derived the block outline from  The die and core are set explicitly      ``check_place``,
+               ``CORE_UTILIZATION``, so any new         (203.9 x 103.95 um, 21,195 um2). The     ``die_area_um2`` goal
+               synthesis moved it.                      utilization script still reports the
+                                                        starting figure against 52%.
+
+R3-2  high     Shift hold missed by 56.4 ps at the 16   In ``func`` the ``scan_in`` ports are    ``slack`` of
+               scan inputs. Their functional budget of  static, with a zero arrival and the      ``dpin_adapter``, shift
+               472 ps put the first SI pins short of    bound. Shift hold is repaired at SS and
+               setup, and the functional setup repair   FF with 20 ps of margin.
+               removed the shift hold cells again.
+
+R3-3  medium   The ``rtl`` check left 1,108 registers   Register names are kept through          ``rtl`` and ``equiv`` of
+               unmatched, because synthesis merged or   synthesis, and registers that the RTL    ``dpin_adapter``
+               removed registers the RTL holds          held constant are removed from it.
+               constant.
+
+R3-4  medium   ``core_clk`` insertion stood at 347.1 of The clock cells of the trunk and the six ``scripts/clock_table``,
+               350 ps and skew at 77.1 of 80 ps, which  regional gates take their LVT twins, and every figure with 10 ps of
+               leaves no room for closure ECOs. One     a register left on an inner tree net     margin at SS and FF
+               ingress flop on an inner tree net was    moves to the nearest buffer below it.
+               30 ps early.
+
+R3-5  medium   An ECO on the routed block broke         The ECO is a scripted stage of the flow  ``runs/eco_stage.rst``
+               connectivity on about 8,000 untouched    between routing and the final report.
+               nets and crashed detailed route.
+
+R3-6  high     The copies' views time the AXI inputs    The views or the block's AXI budgets are flat timing against the
+               with a ``cfg_clk`` latency about 35 ps   made to match the real divided clock.    top's sign-off,
+               earlier than the real divided clock, so                                           ``runs/interface_timing.rst``
+               flat timing missed hold by 21.4 ps where
+               the top passed.
+
+R3-7  medium   The top carried about 530 hold cells on  The block budgets ``rx_data`` and        ``slack`` of both levels
+               the PHY inputs, because the block        ``rx_valid`` from its ``rx_clk`` pin, so
+               budgeted them from its mean ``rx_clk``   the hold cells sit inside each copy.
+               arrival.
+
+R3-8  medium   Flat ``check_setup`` found 4             Each is constrained, with its reason in  flat timing, both modes
+               unconstrained SI pins in ``func`` and    the SDC.
+               14,258 unconstrained endpoints in
+               ``shift``.
+
+R3-9  medium   The top's ``cfg_phase`` registers stood  The top's own registers are placed in    ``clocks`` and
+               beyond the copies, so their clock and    regions beside the copy pins that they   ``electrical`` of
+               ``scan_en`` wires broke the slew limits. serve.                                   ``dpin_pair``
+
+R3-10 medium   The copies' RTL assertions fired from a  The assertions hold only after the first ``gatesim`` of
+               random start before reset had acted.     reset. The change touches assertions     ``dpin_pair``
+                                                        only.
+===== ======== ======================================== ======================================== ===========================
+
+5. Notes
 ========
 
-4.1 Latency count (DR-7)
+5.1 Latency count (DR-7)
 ------------------------
 
 The review counted 8 cycles from the read to the accumulator for slots 4 to
@@ -183,7 +246,7 @@ the accumulator (edge 7), which gives 7. The spare broadcast stage makes 8
 against the limit of 9. Both counts describe the same pipeline, and the
 latency script measures by the datasheet count.
 
-4.2 Top registers (DR-10 and R2-1)
+5.2 Top registers (DR-10 and R2-1)
 ----------------------------------
 
 The first fix placed one register of the top on every ``core_clk`` port and
@@ -193,7 +256,7 @@ ports follow ordinary valid/ready at both levels. The ``cfg_phase`` register
 and its inversion are kept. The AXI, PHY and status ports pass straight to
 the copies.
 
-4.3 Length byte (DR-12)
+5.3 Length byte (DR-12)
 -----------------------
 
 DR-12 is superseded. R2-2 removed the length byte, so no field can claim
@@ -202,15 +265,18 @@ remain are a missing MTP header code and a link word with mixed data and
 control half blocks (datasheet 5.3). The ``errors`` run must inject both
 and check the output and the framing-error counter against the model.
 
-4.4 Bump pitch (DR-13)
+5.4 Bump pitch (DR-13)
 ----------------------
 
-The split of the IR budget is fixed, but the bump pitch is not. It is chosen
-from the first IR run of ``dpin_pair`` and then stated in the datasheet.
-Until then the top's 1.7% share rests on the review's extrapolation from a
-single case of the PDK.
+The bump pitch was chosen from the first IR run of ``dpin_pair`` and is
+stated in the datasheet (21.6 um, 16 um pads). The first split of 0.8% for
+the block and 1.7% for the top was an estimate made before any IR run. Runs
+full-5 and pair-3 gave 1.55% (VDD) and 1.62% (VSS) in the block and 0.93%
+at the top, so the top, which had room, gave 0.5 points of its share to the
+block. The shares are now 1.3% and 1.2%, which still add up to the 2.5% per
+rail of the specification.
 
-5. State of the covers
+6. State of the covers
 ======================
 
 The table below gives the state of each cover on the routed block of run

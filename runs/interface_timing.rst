@@ -95,13 +95,37 @@ and -81.7 ps (FF) from ``aN_scan_in`` into the copies' first chain flops,
 which ``scan_clk`` reaches 502 ps after the edge while the port budget
 counts from the top's mean arrival of 278 ps.
 
-4. Open items
+4. Runs full-7 and pair-4
+=========================
+
+The block of run full-7 closes the AXI input hold itself against an
+arrival 80 ps ahead of its mean ``cfg_clk`` arrival, budgets the PHY
+inputs from its ``rx_clk`` pin, and repairs shift hold at its scan inputs
+against an arrival 80 ps early. The top of run pair-4 was built on
+full-7's hand-off views, which ``pair-views`` now copies, so the top reads
+the views of ``views.tcl``. Flat timing of the two runs passes in both
+modes at SS and FF, with no unconstrained endpoint. The worst AXI input
+hold is listed below, from flat timing and from the top's sign-off timing
+on the views, re-run with a report of the AXI inputs added.
+
+================================ ========== ==========
+Worst AXI input hold (ps)        SS         FF
+================================ ========== ==========
+flat timing                      +167.7     +63.2
+top sign-off, on the views       +206.5     +84.3
+================================ ========== ==========
+
+The top still reads 21 to 39 ps more hold than flat timing, for the
+reasons of section 1 (the views carry no derate on their check arcs, and
+the boundary nets are split between the two parasitic files). Both pass
+with margin, and flat timing is the figure that counts. The ``shift`` hold
+at the copies' scan inputs passes in flat timing too (worst shift hold
++7.2 ps at FF). The top carries no hold cell on its PHY or AXI inputs any
+more: of its 1,154 hold cells, 843 sit on the SI pins of its own transport
+slices.
+
+5. Open items
 =============
 
-The AXI input hold in flat timing still misses, and the view and flat timing
-still disagree by the derate and the boundary nets described in section 1.
-The top's flow and sign-off read the views that ``block_views.tcl`` writes,
-which have the same two faults that ``views.tcl`` no longer has. The new
-views were not used to build or sign off a top. The ``shift`` hold miss at
-the copies' scan inputs is not fixed, and the views give the top no
-``scan_clk`` arcs of their own.
+The views and flat timing disagree by the amounts above. The views give
+the top no ``scan_clk`` arcs of their own.

@@ -49,9 +49,10 @@ if { $mode eq "shift" } {
 # took up to 14 ps of hold from the SRAM inputs at the fast corner, hence the
 # 20 ps margin there. Routing took up to 15 ps from the output ports' hold
 # in shift mode at the fast corner (run full-7: 19.8 to 5.2 ps), so shift
-# mode keeps 30 ps there. At the slow corner shift mode keeps 20 ps, because
-# these cells also lie on the chains' SI paths, which functional mode times
-# against one core period (30 ps there left 2.5 ps of setup after the tree).
+# mode keeps 30 ps there, and 20 ps at the slow corner. Note that with
+# scan_en free the shift sessions also pad D paths, which are idle in
+# shift, and those cells cost functional setup (run full-8: 30 ps at FF
+# left +2.5 ps of setup after the tree, against +76 ps with 20 ps).
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set margin [dict get {func,fast 20 func,slow 10 shift,fast 30 shift,slow 20} $mode,$corner]
 repair_timing -hold -hold_margin $margin -max_buffer_percent 40 -verbose
