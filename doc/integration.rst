@@ -125,11 +125,11 @@ The static IR drop is budgeted at 2.5% per rail, split as listed below.
 ================================== ====== =============================
 Part                               Budget Measured
 ================================== ====== =============================
-inside the block, to its M9 pins   1.3%   1.55% VDD, 1.62% VSS (full-6)
-top, from the bumps to the M9 pins 1.2%   0.93% (pair-3)
+inside the block, to its M9 pins   1.3%   0.94% VDD, 1.03% VSS (full-8)
+top, from the bumps to the M9 pins 1.2%   0.73% VDD, 0.61% VSS (pair-5)
 ================================== ====== =============================
 
-The block's drop exceeds its share and is an open item of the release.
+Both levels meet their shares.
 
 6. Port budgets
 ===============

@@ -14,13 +14,20 @@ version, the commit it was built from and the routed run are listed below.
 ======= ======= =========
 Version Commit  Block run
 ======= ======= =========
-1.0     9c9f801 full-6
+1.0     d57aec7 full-8
 ======= ======= =========
 
 .. end release
 
-The figures in the package come from that run. The block is not signed
-off, and the items still open are listed in section 3.
+The figures in the package come from that run, which one ``make
+signoff`` built from a clean checkout of the commit. The block is not
+signed off. Its sign-off ended FAIL on the ``record`` check alone, whose
+stored figures were those of the run before (setup +10.9 ps and 7,841 um2
+of cells against +75.5 ps and 7,523 um2), and the top's on the ``levels``
+check alone, which reads the block's verdict. The stored figures are now
+those of full-8 and pair-5, and a second clean run has not been made, so
+version 1.0 is not released as signed off. The release bars were not run.
+The items still open are listed in section 3.
 
 2. Contents
 ===========
@@ -34,9 +41,9 @@ are listed below, with the SHA-256 sum of the layout and of the netlist.
 File                       Contents                    SHA-256
 ========================== =========================== ====================================================================
 ``clock_table.rst``        clock table
-``dpin_adapter.gds``       layout                      ``e4020bac5b4f960d76718fb305855a5de8dd62a4b24db9bbf3f90c98bbd1db63``
+``dpin_adapter.gds``       layout                      ``b28d178b81442ae869c27b73dcb2750dcbf694537c3da72e85f89b6debef3bf9``
 ``dpin_adapter.lef``       abstract
-``dpin_adapter.v``         routed netlist              ``e59e1945512819d84274d5bafc203be994be9f73c60d153e476e2dc4234700ef``
+``dpin_adapter.v``         routed netlist              ``d77f393ef62a5eda283e93a86e398a11f5418e4aff42a654b697de3343ac9b1e``
 ``dpin_adapter_ff.lib``    timing model, FF corner
 ``dpin_adapter_ff.spef``   parasitics, FF corner
 ``dpin_adapter_func.sdc``  constraints, mode ``func``
@@ -68,44 +75,13 @@ same points.
 
 .. begin pending
 
-=================================== ========================================================================
-Item                                Figure and cause
-=================================== ========================================================================
-``dpin_adapter:ir:drop/*``          1.55% on VDD and 1.62% on VSS against 0.8%, at the stream 0 SRAM (75.3,
-                                    87.7 um), after the M7 to M9 straps went to a 10.8 um pitch and each
-                                    macro got M5 straps every 2.7 um (4.08% before); the macro rails' V4
-                                    cuts and M5 straps carry each SRAM's 2 mW, and a denser macro grid needs
-                                    a new floorplan
-``dpin_adapter:rtl:*``              cfg_phase, 1,108 registers and the packet buffer's ren_in differ or find
-                                    no partner; the floorplan netlist fails the same way, so the difference
-                                    comes from synthesis, where registers were merged or found constant
-                                    (cfg_phase with cfg_strobe, rx pointer top bits, packetizer
-                                    issue_bytes[1], slot mapper b_used and b_valid, crossbar xbar_rank[2])
-                                    and the packet buffer's pop_pointer and read_index find no partner; the
-                                    1,024 accumulator word_store bits behind them stay unmatched; equiv of
-                                    the final netlist against the synthesized one passes; not resolved
-``dpin_adapter:slack:hold/shift/*`` -56.4 ps at SS (-40.4 TT, -30.2 FF), 16 scan_in ports to the first SI of
-                                    their chains; the shift sessions after the tree added hold buffers
-                                    there, and the functional session at SS then removed them again, because
-                                    the functional budget of 472 ps on scan_in put those SI pins 443 ps
-                                    short of setup; the functional scan_in budget and the shift-mode margin
-                                    need to change together
-``dpin_pair:electrical:slew/*``     1 pin, the SE pin of a1_cfg_phase at 391 ps at SS against 320; that
-                                    register stands in the 7 um strip south of the mirrored copy, which its
-                                    scan_en wire reaches only around the copy
-``dpin_pair:clocks:slew/*``         2 clock pins at 123.5 ps at TT against 60, a1_cfg_phase and a0_cfg_phase
-                                    at the south and north edges; the tree reaches each over one long wire
-                                    around its copy
-``dpin_pair:gatesim:*``             every run fails from seeds 2 and 3 at 1 ns, before reset has acted: the
-                                    copies run as RTL at the top, and the packetizer's assertions on its
-                                    free-line and descriptor counts are gated by a reset that is itself
-                                    random until its synchronizer has been clocked; they need a guard that
-                                    holds before the first reset, which is an RTL change not yet made
-``flat_timing``                     func hold -21.4 ps at SS and -17.3 ps at FF, on AXI inputs into the
-                                    copies' cfg_clk registers timed against the real cfg_clk (-19.4 and
-                                    -16.4 ps); check_setup finds 4 unconstrained SI pins of the top's chains
-                                    in func and 14,258 unconstrained endpoints in shift, the copies' scan
-                                    outputs first
-=================================== ========================================================================
+============== =======================================================================
+Item           Figure and cause
+============== =======================================================================
+``macro_hold`` 11,658 cells added by the flow in run full-8 against the plan's repair
+               line of 9,000 (full-7: 8,545); the shift-mode hold sessions after the
+               tree run with scan_en free, so they pad D and SI paths that are idle in
+               shift, and the 30 ps margin at FF added about 3,100 such cells
+============== =======================================================================
 
 .. end pending

@@ -85,7 +85,27 @@ Stopping three streams saves 40.3 mW, or 13.4 mW for each stream. The
 stream buffer macros carry 34.3 mW of it, because their clocks are on the
 stream gates. Leakage is 2.25 mW in both cases.
 
-4. Failing input
+4. Run full-8
+=============
+
+The script ran again on run full-8, inside the clean ``make signoff`` of
+commit d57aec7, with the same method and the same gates shut in the idle
+case. ::
+
+  idle_power: total at TT, full 105.925 mW, idle 65.629 mW, saving 40.296 mW (38.0%)
+  idle_power: pass
+
+============= ======== ======== ========
+Group         Full     Idle     Saving
+============= ======== ======== ========
+Sequential    9.740    6.761    2.979
+Combinational 5.584    4.224    1.360
+Clock         5.339    3.632    1.707
+Macro         85.264   51.012   34.252
+Total         105.925  65.629   40.296
+============= ======== ======== ========
+
+5. Failing input
 ================
 
 ``tests/cases/idle_power_no_stop.conf`` runs the idle case with all four
@@ -105,7 +125,7 @@ or a Liberty file is missing, when a cell of the netlist has no model, when
 a build, a run or OpenSTA fails, when a run prints no power window, and
 when more than 100 pins lack activity from the VCD.
 
-5. Not checked
+6. Not checked
 ==============
 
 The macro power comes from the kit's register-file Liberty, which charges

@@ -32,6 +32,7 @@ full-4    9cbe38c       6_final          +13.7     0      +10.6    0         0  
 full-5    8e890d3       6_final, GDS     +22.2     0      +6.4     0         0     7,444      54,897
 full-6    9c9f801       6_final, GDS     +29.3     0      +5.2     0         0     7,458      55,136
 full-7    cd4ba0f       6_final, GDS     +75.0     0      +7.2     0         0     7,523      55,515
+full-8    d57aec7       6_final, GDS     +10.8     0      +20.3    0         0     7,841      58,628
 ========= ============= ================ ========= ====== ======== ========= ===== ========== ======
 
 Cells of synth-1 are all standard cells of the netlist. Cells of place-4
@@ -64,6 +65,12 @@ extracted databases and so damaged the routed wires (``eco_stage.rst``,
 section 4), which its sign-off found (``signoff_full.rst``, section 8).
 Synthesis to routing took 52 minutes on 8 threads.
 
+Full-8 was built by one ``make signoff`` in a clean checkout of d57aec7,
+with the top as pair-5 (``make_signoff.rst``). Its ECO stage repaired 20
+nets for shift-mode hold at FF and routed the block again. It carries
+about 3,100 more cells than full-7, from the 30 ps shift-mode hold margin
+at FF after the tree.
+
 2. Records
 ==========
 
@@ -86,6 +93,7 @@ The runs that decided something are described in these records:
 * ``ir_drop.rst``: where the block's drop sat, the grids tried on full-6's placement, and the drop map ``ir_drop.png``.
 * ``interface_timing.rst``: the views' missing divider delay, flat timing against the top, and the unconstrained endpoints (full-6, pair-3).
 * ``pair_regions.rst``: fences for the top's own registers (fence-1 to fence-6).
+* ``make_signoff.rst``: the one ``make signoff`` from a clean checkout (full-8, pair-5).
 * ``eco_stage.rst``: the scripted ECO stage on the routed block and the cause of the first attempt's failure (full-6).
 
 The layout of the latest placement is in ``placed.png``. The routed block,

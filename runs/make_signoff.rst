@@ -1,0 +1,66 @@
+==============================================
+One ``make signoff`` from a clean checkout
+==============================================
+
+1. Run
+======
+
+Commit d57aec7 was cloned into an empty folder, its ``build`` linked to an
+empty folder under ``/var/cache``, and ``make -k -j3 signoff`` was run once
+with the Makefile's defaults (8 threads for the block's flow, 4 for the
+top's). It built the block (run full-8) and the top (run pair-5) from the
+RTL, and ran the block's sign-off and measurement scripts. It started at
+17:58 and ended at 19:34, in 1 hour 36 minutes, with exit status 2.
+
+The lines below are taken from its log, in order.
+
+.. code-block:: text
+
+   d57aec7 Shift hold after the tree: 30 ps at FF only, 20 ps at SS
+   cts hold: func mode, fast corner, hold WNS 18.3 ps, setup WNS 229.2 ps
+   cts hold: shift mode, fast corner, hold WNS 26.9 ps, setup WNS 875.8 ps
+   cts hold: shift mode, slow corner, hold WNS 49.0 ps, setup WNS 822.7 ps
+   cts hold: func mode, slow corner, hold WNS 56.1 ps, setup WNS 2.5 ps
+   eco: shift slow before, hold WNS 26.5 ps TNS 0.0 ps, setup WNS 828.8 ps TNS 0.0 ps, 0 slew and 0 cap violations
+   eco: shift fast before, hold WNS 8.7 ps TNS 0.0 ps, setup WNS 880.6 ps TNS 0.0 ps, 0 slew and 0 cap violations
+   eco: func fast before, hold WNS 20.3 ps TNS 0.0 ps, setup WNS 227.0 ps TNS 0.0 ps, 0 slew and 0 cap violations
+   eco: func slow before, hold WNS 44.7 ps TNS 0.0 ps, setup WNS 9.7 ps TNS 0.0 ps, 0 slew and 0 cap violations
+   eco route: detailed route took 23.1 min
+   final timing: slow  setup WNS 10.8 ps TNS 0.0 ps  hold WNS 44.5 ps TNS 0.0 ps
+   final timing: fast  setup WNS 235.1 ps TNS 0.0 ps  hold WNS 20.3 ps TNS 0.0 ps
+   clock table: PASS insertion within 350 ps (core_clk, rx_clk) and 420 ps (cfg_clk), skew and cfg_clk balance within 80 ps
+   macro_hold: FAIL 889 cells in front of the SRAM inputs, 11658 cells added by the flow against a repair line of 9000
+   SIGNOFF FAIL dpin_adapter (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+   make: *** [Makefile:253: signoff-adapter] Error 1
+   idle_power: total at TT, full 105.925 mW, idle 65.629 mW, saving 40.296 mW (38.0%)
+   measure: FAIL macro_hold
+   make: Target 'signoff' not remade because of errors.
+
+The ECO stage ran for real in this run. Routing left the worst shift-mode
+hold at FF at +8.7 ps, under the 10 ps that shift endpoints keep, so the
+shift session at FF repaired 20 nets and the route session routed every
+signal net again, with 0 markers in 23 minutes.
+
+2. What failed
+==============
+
+The block's sign-off failed on its ``record`` check alone: its setup slack
+(+10.9 ps) and cell area (7,841 um2) lay outside 2% of ``signoff.csv``,
+which held the figures of run full-7 (+75.5 ps, 7,523 um2). The 30 ps
+shift-mode hold margin at FF after the tree padded idle D and SI paths in
+shift mode and took that setup and area. Because the block's sign-off
+failed, make did not start the top's sign-off or flat timing. Both were
+run by hand in the same checkout afterwards, on the same builds
+(``signoff_full.rst``, section 9).
+
+``scripts/macro_hold`` failed: the flow added 11,658 cells against the
+plan's repair line of 9,000, where full-7 added 8,545. The same shift-mode
+hold margin accounts for the difference (58,628 cells placed against
+55,515). Every other measurement script passed.
+
+3. Not run
+==========
+
+``make measure-cases``, ``make flat-timing-cases`` and ``make
+handoff-cases`` are not part of ``make signoff`` and were not run on this
+build. ``signoff run --release`` was not run, because neither level passed.
