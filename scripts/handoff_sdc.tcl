@@ -106,7 +106,7 @@ foreach line $lines {
   lappend body $line
 }
 
-# Drop the blank lines left where the helper lines stood
+# Drop the blank lines left where the sourcing lines stood
 set text [regsub -all {\n{3,}} [join $body "\n"] "\n\n"]
 
 set name [file tail $output_sdc]
