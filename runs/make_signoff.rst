@@ -62,5 +62,7 @@ hold margin accounts for the difference (58,628 cells placed against
 ==========
 
 ``make measure-cases``, ``make flat-timing-cases`` and ``make
-handoff-cases`` are not part of ``make signoff`` and were not run on this
-build. ``signoff run --release`` was not run, because neither level passed.
+handoff-cases`` are not part of ``make signoff``. They were run afterwards
+in the same checkout on the same build, and each rejected every bad input.
+``signoff run --release`` was not run, because neither level passed, and
+no second clean run was made after ``signoff.csv`` took the new figures.
