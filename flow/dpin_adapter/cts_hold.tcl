@@ -39,22 +39,24 @@ estimate_parasitics -placement
 # chain through two buffers only (run full-5: -55.7 ps at sign-off against
 # +30.7 ps here). In shift mode the scan inputs are therefore repaired
 # against a budget 80 ps earlier than the SDC's, which costs nothing in a
-# 10 ns shift cycle.
+# 10 ns shift cycle. Routing also took up to 15 ps from the output ports'
+# hold in shift mode at FF (run full-7: 19.8 to 5.2 ps), so the outputs are
+# repaired against a strobe 15 ps later than the SDC's.
 if { $mode eq "shift" } {
-  set_input_delay {*}[at_mean_arrival scan_clk] -min -80 [get_ports scan_in*]
+  set_input_delay  {*}[at_mean_arrival scan_clk] -min -80 [get_ports scan_in*]
+  set_output_delay {*}[at_mean_arrival scan_clk] -min -15 [all_outputs]
 }
 
 # The SRAM inputs need about 50 ps of hold each, five buffers an input, so
 # the kit's hold cells are freed here and the buffer limit is raised. Routing
 # took up to 14 ps of hold from the SRAM inputs at the fast corner, hence the
-# 20 ps margin there. Routing took up to 15 ps from the output ports' hold
-# in shift mode at the fast corner (run full-7: 19.8 to 5.2 ps), so shift
-# mode keeps 30 ps there, and 20 ps at the slow corner. Note that with
-# scan_en free the shift sessions also pad D paths, which are idle in
-# shift, and those cells cost functional setup (run full-8: 30 ps at FF
-# left +2.5 ps of setup after the tree, against +76 ps with 20 ps).
+# 20 ps margin there. With scan_en free the shift sessions also pad D paths,
+# which stand for capture at scan_clk. A 30 ps shift margin at FF (run
+# full-8) added about 3,100 such cells and took the setup slack after the
+# tree from +76 to +2.5 ps, so shift mode keeps 20 ps at both corners and
+# the ECO stage repairs what routing takes below 10 ps.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-set margin [dict get {func,fast 20 func,slow 10 shift,fast 30 shift,slow 20} $mode,$corner]
+set margin [dict get {func,fast 20 func,slow 10 shift,fast 20 shift,slow 20} $mode,$corner]
 repair_timing -hold -hold_margin $margin -max_buffer_percent 40 -verbose
 
 # No session but the functional one at the slow corner sees what the others'
