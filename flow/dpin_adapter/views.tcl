@@ -170,12 +170,120 @@ if { [sta::time_sta_ui $worst] > 1.0 } {
 }
 
 # ----------------------------------------------------------------------------
+# Derates in the check values
+# ----------------------------------------------------------------------------
+
+# write_timing_model ignores the SDC's derates. The top derates the views'
+# delay arcs itself but not their setup and hold values, which therefore
+# gave the AXI inputs up to 18 ps too much hold at FF (run full-8). Each
+# input's check values are moved by the slack that the derates cost that
+# input here.
+proc input_slacks {} {
+  set slacks {}
+  foreach port [get_ports -filter "direction == input"] {
+    foreach property {slack_min_rise slack_min_fall slack_max_rise slack_max_fall} {
+      dict set slacks [get_full_name $port] $property [get_property $port $property]
+    }
+  }
+  return $slacks
+}
+
+# The AXI inputs lost their budgets with cfg_clk, so they are timed from
+# the core_clk edge here, for the shifts only.
+set unbudgeted {}
+foreach port [get_ports -filter "direction == input"] {
+  if { abs([get_property $port slack_min]) > 1e9 && [get_full_name $port] ne "core_clk" } {
+    lappend unbudgeted $port
+  }
+}
+set_input_delay 0 -clock core_clk $unbudgeted
+set derated_slacks [input_slacks]
+unset_timing_derate
+set plain_slacks [input_slacks]
+unset_input_delay -clock core_clk $unbudgeted
+puts "views: [llength $unbudgeted] inputs timed from core_clk for the derates: [lsort [lmap port $unbudgeted {get_full_name $port}]]"
+
+set check_shifts {}
+dict for {port properties} $plain_slacks {
+  dict for {property plain} $properties {
+    set derated [dict get $derated_slacks $port $property]
+    # An unconstrained input reads INF both times and keeps its values.
+    if { [string is double -strict $plain] && [string is double -strict $derated]
+         && abs($plain) < 1e9 && abs($derated) < 1e9 } {
+      dict set check_shifts $port $property [expr { $plain - $derated }]
+    }
+  }
+}
+
+# Each number of a values() statement, moved by a shift
+proc shifted_values { body shift } {
+  set out ""
+  foreach token [regexp -all -inline {"[^"]*"|[^"]+} $body] {
+    if { [string index $token 0] ne "\"" } {
+      append out $token
+      continue
+    }
+    set numbers {}
+    foreach value [split [string trim $token "\""] ","] {
+      lappend numbers [format %.5f [expr { [string trim $value] + $shift }]]
+    }
+    append out "\"[join $numbers {, }]\""
+  }
+  return $out
+}
+
+# Setup and recovery values take the late shift, hold and removal values
+# the early one, each for the data pin's own transition.
+proc shift_check_values { lib_file shifts } {
+  set in [open $lib_file]
+  set lines [split [read $in] "\n"]
+  close $in
+  set out {}
+  set pin ""
+  set side ""
+  set edge ""
+  set moved 0
+  set largest 0.0
+  foreach line $lines {
+    if { [regexp {^\s*pin\("?([^")]+)"?\)} $line -> name] } {
+      set pin $name
+      set side ""
+    } elseif { [regexp {timing_type\s*:\s*(setup|recovery|hold|removal)_} $line -> type] } {
+      set side [expr { $type in {setup recovery} ? "max" : "min" }]
+    } elseif { [regexp {timing_type} $line] } {
+      set side ""
+    } elseif { [regexp {(rise|fall)_constraint} $line -> edge] } {
+    } elseif { $side ne "" && [regexp {^\s*values\(} $line] } {
+      if { ![regexp {^(\s*values\()(.*)(\);\s*)$} $line -> head body tail] } {
+        utl::error FLW 947 "a check table of $pin spans more than one line"
+      }
+      if { [dict exists $shifts $pin slack_${side}_$edge] } {
+        set shift [dict get $shifts $pin slack_${side}_$edge]
+        set line "$head[shifted_values $body $shift]$tail"
+        incr moved
+        set largest [expr { max($largest, abs($shift)) }]
+      }
+    }
+    lappend out $line
+  }
+  set file [open $lib_file w]
+  puts -nonewline $file [join $out "\n"]
+  close $file
+  return [list $moved $largest]
+}
+
+# ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 
 set tag [dict get {slow ss typ tt fast ff} $corner]
 write_timing_model -library_name dpin_adapter_$tag -cell_name dpin_adapter \
   $handoff/dpin_adapter_$tag.lib
+lassign [shift_check_values $handoff/dpin_adapter_$tag.lib $check_shifts] moved largest
+puts [format "views: %d check tables moved for the derates, by up to %.1f ps" $moved $largest]
+if { $moved == 0 } {
+  utl::error FLW 946 "no check table of the view was moved for the derates"
+}
 if { $corner eq "slow" } {
   source $::env(DPIN_FLOW_DIR)/abstract_lef.tcl
   write_block_abstract $handoff/dpin_adapter.lef
