@@ -296,10 +296,10 @@ DR-9         ``core_clk`` skew 46.5 ps, ``cfg_clk`` mean 30.8 ps     closed
              from the ``core_clk`` mean, at SS (``scripts/clock_table``)
 DR-10        ``ready_toggle`` passes; the top's port budgets, clocks closed
              and electrical checks pass
-DR-11        both levels routed with no overflow; 889 hold cells in  open
-             front of the SRAM inputs, but 11,658 cells added by the
-             flow against the repair line of 9,000
-             (``scripts/macro_hold``)
+DR-11        both levels routed with no overflow; 887 hold cells in  closed
+             front of the SRAM inputs and 8,808 cells added by the
+             flow against the repair line of 9,000 in full-9
+             (``scripts/macro_hold``, ``runs/hold_cells.rst``)
 DR-12        superseded by R2-2                                      closed
 DR-13        block drop 1.03%, top drop 0.73%, against 1.3% and 1.2% closed
 R2-1 to R2-6 every named run passes; R2-3 and R2-6 now also with     closed
@@ -311,8 +311,10 @@ R3-4         every clock-table figure keeps 33.5 ps or more at SS    closed
              and FF (``doc/handoff/clock_table.rst``)
 R3-5         the ECO stage repaired 20 nets and routed the block     closed
              again with 0 markers in the clean run
-R3-6         flat timing passes; the views still read AXI hold 21 to open
-             39 ps better than flat timing (``runs/interface_timing.rst``)
+R3-6         flat timing passes; with the derates in the views'      open
+             check values the top reads AXI hold 6 ps better than
+             flat timing, against 23 to 36 ps before
+             (``runs/interface_timing.rst``, section 5)
 R3-7         the top carries no hold cell on its PHY or AXI inputs   closed
 R3-8         flat ``check_setup`` clean in both modes                closed
 R3-9         no slew over its limit at the top                       closed

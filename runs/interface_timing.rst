@@ -124,8 +124,41 @@ at the copies' scan inputs passes in flat timing too (worst shift hold
 more: of its 1,154 hold cells, 843 sit on the SI pins of its own transport
 slices.
 
-5. Open items
+5. Derates in the check values
+==============================
+
+Of the two causes above, the missing derate could be measured in the block
+alone. ``write_timing_model`` writes every arc without the SDC's 5%
+derates, and the top's own derates reach only the views' delay arcs, not
+their setup and hold values. ``views.tcl`` now reads each input's worst
+slack, rising and falling, early and late, with the derates and again
+without them, and adds the difference to that input's check values after
+the model is written. The AXI inputs, whose budgets name ``cfg_clk``, are
+timed from the ``core_clk`` edge for this step only. On full-8 the fast
+session moved 1,271 check tables, by up to 26.4 ps, and the slow session
+by up to 50.2 ps. The hold value of ``axi_wdata[10]`` at FF went from
+23.5 to 40.7 ps (rising data).
+
+The new views of full-8 were timed at the top in sta sessions on pair-5's
+sign-off layout and parasitics with ``dpin_pair.sdc``. The worst AXI input
+hold is listed below.
+
+================================ ========== ==========
+Worst AXI input hold (ps)        SS         FF
+================================ ========== ==========
+flat timing (full-8, pair-5)     +171.0     +67.9
+top on the earlier views         +206.9     +90.7
+top on the new views             +177.1     +74.1
+================================ ========== ==========
+
+The top now reads 6 ps more AXI hold than flat timing at both corners,
+against 23 and 36 ps before. The rest is the split boundary net, which
+flat timing reads without the block's side. The top's worst hold and
+setup over all paths did not change in these sessions (+23.5 ps at FF,
++43.5 ps at SS).
+
+6. Open items
 =============
 
-The views and flat timing disagree by the amounts above. The views give
-the top no ``scan_clk`` arcs of their own.
+The views and flat timing still differ by about 6 ps on the AXI inputs.
+The views give the top no ``scan_clk`` arcs of their own.

@@ -1,32 +1,32 @@
 name,figure,value
 dpin_adapter,bench_in_bytes_per_cycle,16
 dpin_adapter,bench_out_bytes_per_cycle,16
-dpin_adapter,cell_area_um2,7841.18
+dpin_adapter,cell_area_um2,7550.12
 dpin_adapter,core_area_um2,19906.1
 dpin_adapter,die_area_um2,21195.4
 dpin_adapter,excepted_endpoints,164
 dpin_adapter,exceptions,16
-dpin_adapter,hold_slack_ns,0.020315
+dpin_adapter,hold_slack_ns,0.013846
 dpin_adapter,max_delays_ns,0.943
 dpin_adapter,period_ns,0.943
-dpin_adapter,power_mw,115.805
-dpin_adapter,setup_slack_ns,0.01085
+dpin_adapter,power_mw,115.697
+dpin_adapter,setup_slack_ns,0.07265
 dpin_adapter,synth_cells,51604
 dpin_adapter,timed_endpoints,32008
-dpin_adapter,wire_length_um,363580
+dpin_adapter,wire_length_um,359321
 dpin_pair,bench_in_bytes_per_cycle,16
 dpin_pair,bench_out_bytes_per_cycle,16
-dpin_pair,cell_area_um2,626.371
+dpin_pair,cell_area_um2,597.197
 dpin_pair,core_area_um2,54072.4
 dpin_pair,die_area_um2,55081.8
 dpin_pair,excepted_endpoints,540
 dpin_pair,exceptions,24
-dpin_pair,hold_slack_ns,0.023527
+dpin_pair,hold_slack_ns,0.014369
 dpin_pair,max_delays_ns,0.943
 dpin_pair,multicycles,3
 dpin_pair,period_ns,0.943
-dpin_pair,power_mw,233.324
-dpin_pair,setup_slack_ns,0.043455
+dpin_pair,power_mw,233.087
+dpin_pair,setup_slack_ns,0.067975
 dpin_pair,synth_cells,3591
 dpin_pair,timed_endpoints,4302
-dpin_pair,wire_length_um,33191.4
+dpin_pair,wire_length_um,32922.3
