@@ -280,8 +280,8 @@ rail of the specification.
 ======================
 
 The table below gives the state of each cover on the routed block of run
-full-8 and the top of run pair-5, both built by one ``make signoff`` from a
-clean checkout of commit d57aec7. The testbench runs pass at both levels,
+full-10 and the top of run pair-8, both built by one ``make signoff`` from
+a clean checkout of commit 2044256. The testbench runs pass at both levels,
 and so do both mutation checks.
 
 ============ ======================================================= ========
@@ -291,30 +291,30 @@ DR-1 to DR-6 every named run passes                                  closed
 DR-7         worst slot latency 7 cycles (``scripts/latency.sh``)     closed
 DR-8         AXI edge assertion in every run; the top's sign-off     closed
              passes on the views, and flat timing against the real
-             ``cfg_clk`` passes with AXI input hold +171.0 ps at SS
-DR-9         ``core_clk`` skew 46.5 ps, ``cfg_clk`` mean 30.8 ps     closed
+             ``cfg_clk`` passes with AXI input hold +168.2 ps at SS
+DR-9         ``core_clk`` skew 46.6 ps, ``cfg_clk`` mean 37.5 ps     closed
              from the ``core_clk`` mean, at SS (``scripts/clock_table``)
 DR-10        ``ready_toggle`` passes; the top's port budgets, clocks closed
              and electrical checks pass
 DR-11        both levels routed with no overflow; 887 hold cells in  closed
              front of the SRAM inputs and 8,808 cells added by the
-             flow against the repair line of 9,000 in full-9
+             flow against the repair line of 9,000
              (``scripts/macro_hold``, ``runs/hold_cells.rst``)
 DR-12        superseded by R2-2                                      closed
 DR-13        block drop 1.03%, top drop 0.73%, against 1.3% and 1.2% closed
 R2-1 to R2-6 every named run passes; R2-3 and R2-6 now also with     closed
              the joint-reset fix of ``runs/gatesim_reset.rst``
 R3-1         die 203.9 x 103.95 um, 21,195 um2; ``check_place``      closed
-R3-2         shift hold +37.8 ps at SS and +20.3 ps at FF             closed
+R3-2         shift hold +44.1 ps at SS and +13.8 ps at FF             closed
 R3-3         ``rtl`` and ``equiv`` pass                              closed
-R3-4         every clock-table figure keeps 33.5 ps or more at SS    closed
+R3-4         every clock-table figure keeps 33.4 ps or more at SS    closed
              and FF (``doc/handoff/clock_table.rst``)
-R3-5         the ECO stage repaired 20 nets and routed the block     closed
+R3-5         the ECO stage repaired 456 nets and routed the block    closed
              again with 0 markers in the clean run
-R3-6         flat timing passes; with the derates in the views'      open
-             check values the top reads AXI hold 6 ps better than
-             flat timing, against 23 to 36 ps before
-             (``runs/interface_timing.rst``, section 5)
+R3-6         flat timing passes; with the derates in the views'      closed
+             check values the top reads AXI input hold 4.2 ps (FF)
+             and 7.1 ps (SS) better than flat timing, against 23 and
+             36 ps before (``runs/interface_timing.rst``, section 5)
 R3-7         the top carries no hold cell on its PHY or AXI inputs   closed
 R3-8         flat ``check_setup`` clean in both modes                closed
 R3-9         no slew over its limit at the top                       closed

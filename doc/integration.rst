@@ -125,8 +125,8 @@ The static IR drop is budgeted at 2.5% per rail, split as listed below.
 ================================== ====== =============================
 Part                               Budget Measured
 ================================== ====== =============================
-inside the block, to its M9 pins   1.3%   0.94% VDD, 1.03% VSS (full-8)
-top, from the bumps to the M9 pins 1.2%   0.73% VDD, 0.61% VSS (pair-5)
+inside the block, to its M9 pins   1.3%   0.94% VDD, 1.03% VSS (full-10)
+top, from the bumps to the M9 pins 1.2%   0.73% VDD, 0.61% VSS (pair-8)
 ================================== ====== =============================
 
 Both levels meet their shares.
@@ -225,8 +225,8 @@ inside the top, under the conditions listed below.
 ================== =============================================================
 Item               Condition
 ================== =============================================================
-Netlists           sign-off netlists of ``dpin_pair`` (pair-3) and
-                   ``dpin_adapter`` (full-6), the block read once for each copy
+Netlists           sign-off netlists of ``dpin_pair`` (pair-8) and
+                   ``dpin_adapter`` (full-10), the block read once for each copy
 Parasitics         sign-off extraction of both levels, at each corner
 Liberty            kit NLDM at SS and at FF, register files at their typical view
                    with 10% derates
@@ -235,10 +235,24 @@ Clocks             each copy's ``cfg_clk`` added as a divide-by-2 of
                    ``core_clk`` on the divider's output buffer, all propagated
 Exceptions         the block's crossing and reset bounds, added for each copy
 Port references    the top's own registers, the copies' registers left out
+``shift``          ``scan_en`` held at 1 on the scan flip-flops' SE pins and
+                   left free at the clock gates, with a tester arrival
 ================== =============================================================
 
-In ``func`` the flat hold check misses by 21.4 ps at SS and 17.3 ps at FF,
-on AXI inputs into the copies' ``cfg_clk`` registers. This item is open.
+The results are listed below. No endpoint is unconstrained in either mode.
+
+======= ====== ============ =========== ==================
+Mode    Corner Setup (ps)   Hold (ps)   AXI input hold (ps)
+======= ====== ============ =========== ==================
+func    SS     +68.0        +37.6       +168.2
+func    FF     +229.3       +14.4       +61.1
+shift   SS     +769.7       +37.6
+shift   FF     +845.9       +14.0
+======= ====== ============ =========== ==================
+
+The top's sign-off on the copies' Liberty views reads the AXI input hold
+4.2 ps (FF) to 7.1 ps (SS) higher than flat timing, which drops the block's
+side of each boundary net.
 
 9. Test
 =======

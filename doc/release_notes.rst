@@ -14,20 +14,17 @@ version, the commit it was built from and the routed run are listed below.
 ======= ======= =========
 Version Commit  Block run
 ======= ======= =========
-1.0     d57aec7 full-8
+1.0     2044256 full-10
 ======= ======= =========
 
 .. end release
 
 The figures in the package come from that run, which one ``make
-signoff`` built from a clean checkout of the commit. The block is not
-signed off. Its sign-off ended FAIL on the ``record`` check alone, whose
-stored figures were those of the run before (setup +10.9 ps and 7,841 um2
-of cells against +75.5 ps and 7,523 um2), and the top's on the ``levels``
-check alone, which reads the block's verdict. The stored figures are now
-those of full-8 and pair-5, and a second clean run has not been made, so
-version 1.0 is not released as signed off. The release bars were not run.
-The items still open are listed in section 3.
+signoff`` built from a clean checkout of the commit, together with the top
+level as run pair-8. Both levels are signed off. The block's sign-off and
+the top's ended SIGNOFF PASS in that run, the measurement scripts and the
+flat timing script passed, and ``signoff run --release`` then passed on
+both levels on the same builds. No item is pending (section 3).
 
 2. Contents
 ===========
@@ -41,9 +38,9 @@ are listed below, with the SHA-256 sum of the layout and of the netlist.
 File                       Contents                    SHA-256
 ========================== =========================== ====================================================================
 ``clock_table.rst``        clock table
-``dpin_adapter.gds``       layout                      ``b28d178b81442ae869c27b73dcb2750dcbf694537c3da72e85f89b6debef3bf9``
+``dpin_adapter.gds``       layout                      ``538f5277a4caf7e1b412d905c94e2a36abef0b9a55456bce1954ea1ec17a7953``
 ``dpin_adapter.lef``       abstract
-``dpin_adapter.v``         routed netlist              ``d77f393ef62a5eda283e93a86e398a11f5418e4aff42a654b697de3343ac9b1e``
+``dpin_adapter.v``         routed netlist              ``668b1f7a1d6a4e8602e5612596521547cf5e23cc15885a0cec5b0537f763a32d``
 ``dpin_adapter_ff.lib``    timing model, FF corner
 ``dpin_adapter_ff.spef``   parasitics, FF corner
 ``dpin_adapter_func.sdc``  constraints, mode ``func``
@@ -59,7 +56,11 @@ File                       Contents                    SHA-256
 .. end contents
 
 The Liberty views and the abstract are written from the routed database,
-each Liberty view in a session with its corner alone. The SPEF is the same
+each Liberty view in a session with its corner alone. The Liberty writer
+leaves out the SDC's 5% derates, so each input's setup and hold values
+are raised afterwards by what the derates cost that input inside the
+block. The top's own derates then apply to the views' delay arcs only.
+The SPEF is the same
 file at every corner, because the kit has one set of extraction rules. The
 SDC files read no file outside the package, and their port budgets count
 from the register clock pins that sign-off picked at the SS corner. Their
@@ -68,20 +69,13 @@ use is described in the Arda-DPIN Integration Notes.
 3. Pending items
 ================
 
-The items below fail the project's sign-off, each with its figure and
-cause. An item of ``dpin_pair`` or of the flat timing concerns the project's
-own top level, and it is listed because the router's top level meets the
-same points.
+Any item that fails the project's sign-off is listed below with its figure
+and cause. An item of ``dpin_pair`` or of the flat timing would concern
+the project's own top level, and would be listed because the router's top
+level meets the same points.
 
 .. begin pending
 
-============== =======================================================================
-Item           Figure and cause
-============== =======================================================================
-``macro_hold`` 11,658 cells added by the flow in run full-8 against the plan's repair
-               line of 9,000 (full-7: 8,545); the shift-mode hold sessions after the
-               tree run with scan_en free, so they pad D and SI paths that are idle in
-               shift, and the 30 ps margin at FF added about 3,100 such cells
-============== =======================================================================
+No item is pending.
 
 .. end pending

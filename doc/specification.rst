@@ -693,13 +693,13 @@ alone running. Both cases use the same time-slot table, so the link carries
 the same data, and the slots of stopped streams are discarded. The figures
 come from OpenSTA on the routed netlist with its parasitics, with the
 activity of a zero-delay simulation of that netlist in the testbench over
-2,000 core cycles (run full-8, commit d57aec7).
+2,000 core cycles (run full-10, commit 2044256).
 
 =============== ================================ ========== ==========
 Streams running Gates open                       Total (mW) Macros (mW)
 =============== ================================ ========== ==========
-4               all six                          105.9      85.3
-1               ingress, stream 0, egress        65.6       51.0
+4               all six                          105.8      85.3
+1               ingress, stream 0, egress        65.5       51.0
 =============== ================================ ========== ==========
 
 Stopping three streams saves 40.3 mW (38%), or 13.4 mW for each stream,

@@ -85,25 +85,26 @@ Stopping three streams saves 40.3 mW, or 13.4 mW for each stream. The
 stream buffer macros carry 34.3 mW of it, because their clocks are on the
 stream gates. Leakage is 2.25 mW in both cases.
 
-4. Run full-8
-=============
+4. Run full-10
+==============
 
-The script ran again on run full-8, inside the clean ``make signoff`` of
-commit d57aec7, with the same method and the same gates shut in the idle
-case. ::
+The script ran again on run full-10, inside the clean ``make signoff`` of
+commit 2044256, with the same method and the same gates shut in the idle
+case. Full-8's figures are kept for comparison. ::
 
-  idle_power: total at TT, full 105.925 mW, idle 65.629 mW, saving 40.296 mW (38.0%)
+  idle_power: total at TT, full 105.761 mW, idle 65.496 mW, saving 40.265 mW (38.1%)
   idle_power: pass
 
-============= ======== ======== ========
-Group         Full     Idle     Saving
-============= ======== ======== ========
-Sequential    9.740    6.761    2.979
-Combinational 5.584    4.224    1.360
-Clock         5.339    3.632    1.707
-Macro         85.264   51.012   34.252
-Total         105.925  65.629   40.296
-============= ======== ======== ========
+============= ======== ======== ======== ==========
+Group         Full     Idle     Saving   Saving,
+                                         full-8
+============= ======== ======== ======== ==========
+Sequential    9.755    6.773    2.982    2.979
+Combinational 5.411    4.084    1.327    1.360
+Clock         5.333    3.627    1.706    1.707
+Macro         85.264   51.012   34.252   34.252
+Total         105.761  65.496   40.265   40.296
+============= ======== ======== ======== ==========
 
 5. Failing input
 ================

@@ -157,8 +157,22 @@ flat timing reads without the block's side. The top's worst hold and
 setup over all paths did not change in these sessions (+23.5 ps at FF,
 +43.5 ps at SS).
 
+Runs full-9 and pair-7 were built with the new views, and the same sta
+sessions were repeated on pair-7's sign-off layout and parasitics.
+
+================================ ========== ==========
+Worst AXI input hold (ps)        SS         FF
+================================ ========== ==========
+flat timing (full-9, pair-7)     +168.2     +61.1
+top on full-9's views            +175.3     +65.3
+================================ ========== ==========
+
+The two now differ by 7.1 ps at SS and 4.2 ps at FF. The worst slacks of
+the top's sign-off and of flat timing agree to 0.1 ps in functional mode
+(setup +68.0 ps at SS, hold +14.4 ps at FF).
+
 6. Open items
 =============
 
-The views and flat timing still differ by about 6 ps on the AXI inputs.
+The views and flat timing still differ by 4 to 7 ps on the AXI inputs.
 The views give the top no ``scan_clk`` arcs of their own.

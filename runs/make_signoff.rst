@@ -1,9 +1,71 @@
-==============================================
-One ``make signoff`` from a clean checkout
-==============================================
+====================================
+``make signoff`` from clean checkouts
+====================================
 
 1. Run
 ======
+
+Commit 2044256 was cloned into an empty folder, its ``build`` linked to an
+empty folder under ``/var/cache``, and ``make -k -j3 signoff`` was run once
+with the Makefile's defaults (8 threads for the block's flow, 4 for the
+top's). It built the block (run full-10) and the top (run pair-8) from the
+RTL, ran the full sign-off of both levels, the measurement scripts and the
+flat timing script. It started at 22:58 and ended at 00:52, in 1 hour 54
+minutes, with exit status 0. CI ran beside it for its first 28 minutes.
+
+The lines below are taken from its log, in order.
+
+.. code-block:: text
+
+   2044256 Top: far registers of a leaf move to a nearer leaf; record of full-9 and pair-7; pending list empty
+   cts hold: func mode, fast corner, hold WNS 18.3 ps, setup WNS 229.2 ps
+   cts hold: shift mode, fast corner, hold WNS 19.8 ps, setup WNS 875.8 ps
+   cts hold: shift mode, slow corner, hold WNS 43.1 ps, setup WNS 822.7 ps
+   cts hold: func mode, slow corner, hold WNS 43.1 ps, setup WNS 76.2 ps
+   eco: shift fast before, hold WNS 7.2 ps TNS 0.0 ps, setup WNS 881.5 ps TNS 0.0 ps, 0 slew and 0 cap violations
+   eco: shift fast, 456 nets to route again
+   eco route: detailed route took 21.6 min
+   eco route: 0 DRC markers
+   final timing: slow  setup WNS 72.9 ps TNS 0.0 ps  hold WNS 44.1 ps TNS 0.0 ps
+   final timing: fast  setup WNS 242.4 ps TNS 0.0 ps  hold WNS 19.2 ps TNS 0.0 ps
+   views: 1271 check tables moved for the derates, by up to 49.8 ps
+   clock table: PASS insertion within 350 ps (core_clk, rx_clk) and 420 ps (cfg_clk), skew and cfg_clk balance within 80 ps
+   macro_hold: PASS 887 cells in front of the SRAM inputs, 8808 cells added by the flow against a repair line of 9000
+   SIGNOFF PASS dpin_adapter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   idle_power: total at TT, full 105.761 mW, idle 65.496 mW, saving 40.265 mW (38.1%)
+   measure: every script passed
+   SIGNOFF PASS dpin_pair: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat timing: pass (summary in build/flat_timing/summary.txt)
+
+Both levels are signed off by this run. The figures of both sign-off
+reports equal those of full-9 and pair-7 in ``signoff.csv``, so the
+``record`` checks passed. Full-10 reproduces full-9. The flow's lines quoted
+above are the same as full-9's, of the 95 figures of the block's report
+only the simulation's run time differs, and the same holds for the top's
+report against pair-7 and for the flat timing summary.
+
+2. Release bars
+===============
+
+``signoff run --release`` was run afterwards on each level in the same
+checkout, each with an ``--out`` of its own, on the builds of this run.
+
+.. code-block:: text
+
+   SIGNOFF PASS dpin_adapter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dpin_pair: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+3. Checks run afterwards
+========================
+
+``make measure-cases``, ``make flat-timing-cases`` and ``make handoff
+RUN=full-10`` followed by ``make handoff-cases`` were run in the same
+checkout on the same builds. Each bad input was rejected, and the
+hand-off package was built. ``make handoff-cases`` and the two other case
+targets are not part of ``make signoff``.
+
+4. Earlier run, full-8 and pair-5
+=================================
 
 Commit d57aec7 was cloned into an empty folder, its ``build`` linked to an
 empty folder under ``/var/cache``, and ``make -k -j3 signoff`` was run once
@@ -41,8 +103,8 @@ hold at FF at +8.7 ps, under the 10 ps that shift endpoints keep, so the
 shift session at FF repaired 20 nets and the route session routed every
 signal net again, with 0 markers in 23 minutes.
 
-2. What failed
-==============
+5. What failed in full-8 and pair-5
+===================================
 
 The block's sign-off failed on its ``record`` check alone: its setup slack
 (+10.9 ps) and cell area (7,841 um2) lay outside 2% of ``signoff.csv``,
@@ -58,8 +120,8 @@ plan's repair line of 9,000, where full-7 added 8,545. The same shift-mode
 hold margin accounts for the difference (58,628 cells placed against
 55,515). Every other measurement script passed.
 
-3. Not run
-==========
+6. Not run in full-8 and pair-5
+===============================
 
 ``make measure-cases``, ``make flat-timing-cases`` and ``make
 handoff-cases`` are not part of ``make signoff``. They were run afterwards

@@ -128,7 +128,26 @@ clock buffer at the east end of the channel, moved with the placement.
    fence-6  drop/VDD: 0.65171 % (at most 1.2), 4.56 mV at hold2304 (9.801, 214.11)
    fence-6  drop/VSS: 0.223 % (at most 1.2), 1.56 mV at clkbuf_leaf_16_top_clk (226.368, 70.74)
 
-5. Open items
+5. A shared leaf in pair-6
+=========================
+
+Pair-6, the top built on full-9's views, failed the clock slew limit again
+at the ``cfg_phase`` registers, although both stood in their fences:
+
+.. code-block:: text
+
+   fail slew/func/TT: 68.654 ps (at most 60), a0_cfg_phase$_SDFF_PP0_/CLK; 2 of 547 pins over
+
+The tree builder had put both registers, 152 um apart at the outer ends of
+the two slices, on one leaf with the reset synchronizer, driven by a
+``BUFx8`` in the channel. Its clusters have no hard bound on their span,
+despite ``-sink_clustering_max_diameter 30``. ``post_cts.tcl`` now moves
+every register that stands more than 40 um from its leaf buffer to the
+nearest other leaf buffer before the budgets are set. In pair-7 the two
+``cfg_phase`` registers moved to leaves 14.5 and 15.9 um away, no other
+register moved, and the ``clocks`` check of the full sign-off run passes.
+
+6. Open items
 =============
 
 Only the ``clocks``, ``electrical``, ``slack`` and ``ir`` checks were run on

@@ -5,7 +5,7 @@ dpin_adapter flow runs
 1. Runs
 =======
 
-Every run below used flow files that were not yet committed. Timing is at
+Runs up to full-7 used flow files that were not yet committed. Timing is at
 the slow corner for setup and the fast corner for hold. Up to placement it
 is on placement parasitics with ideal clocks and overflow is the global
 placer's estimate. For routed runs it is on extracted parasitics, read for
@@ -33,6 +33,8 @@ full-5    8e890d3       6_final, GDS     +22.2     0      +6.4     0         0  
 full-6    9c9f801       6_final, GDS     +29.3     0      +5.2     0         0     7,458      55,136
 full-7    cd4ba0f       6_final, GDS     +75.0     0      +7.2     0         0     7,523      55,515
 full-8    d57aec7       6_final, GDS     +10.8     0      +20.3    0         0     7,841      58,628
+full-9    4f6d3e2       6_final, GDS     +72.7     0      +19.2    0         0     7,550      55,778
+full-10   2044256       6_final, GDS     +72.7     0      +19.2    0         0     7,550      55,778
 ========= ============= ================ ========= ====== ======== ========= ===== ========== ======
 
 Cells of synth-1 are all standard cells of the netlist. Cells of place-4
@@ -71,6 +73,16 @@ nets for shift-mode hold at FF and routed the block again. It carries
 about 3,100 more cells than full-7, from the 30 ps shift-mode hold margin
 at FF after the tree.
 
+Full-9 was built in the working tree from the files of commit 4f6d3e2,
+with the synthesis, floorplan and placement of full-8, whose inputs had
+not changed. Its shift-mode hold sessions repair to 20 ps at both corners
+and its views carry the derates in their check values. The tops built on
+its views are pair-6, whose ``cfg_phase`` registers broke the clock slew
+limit, and pair-7 from commit 2044256, with the leaf move of
+``pair_regions.rst`` section 5. Full-10 and pair-8 were built by one
+``make signoff`` in a clean checkout of 2044256 (``make_signoff.rst``).
+The timing of full-9 and full-10 is sign-off's.
+
 2. Records
 ==========
 
@@ -93,7 +105,8 @@ The runs that decided something are described in these records:
 * ``ir_drop.rst``: where the block's drop sat, the grids tried on full-6's placement, and the drop map ``ir_drop.png``.
 * ``interface_timing.rst``: the views' missing divider delay, flat timing against the top, and the unconstrained endpoints (full-6, pair-3).
 * ``pair_regions.rst``: fences for the top's own registers (fence-1 to fence-6).
-* ``make_signoff.rst``: the one ``make signoff`` from a clean checkout (full-8, pair-5).
+* ``make_signoff.rst``: the clean ``make signoff`` runs (full-8 and pair-5, full-10 and pair-8).
+* ``hold_cells.rst``: the shift-mode hold margin and the repair line of 9,000 cells (full-8, full-9).
 * ``eco_stage.rst``: the scripted ECO stage on the routed block and the cause of the first attempt's failure (full-6).
 
 The layout of the latest placement is in ``placed.png``. The routed block,

@@ -251,3 +251,41 @@ Flat timing of the two passed in both modes at SS and FF with no
 unconstrained endpoint: worst setup +10.8 ps and hold +20.3 ps, AXI input
 hold +171.0 ps at SS and +67.9 ps at FF. ``signoff.csv`` now holds the
 figures of these two reports. The release bars were not run.
+
+10. Runs full-9 and pair-7, full-10 and pair-8
+==============================================
+
+Full-9 and pair-7 were built in the working tree (``hold_cells.rst``,
+``pair_regions.rst`` section 5) and judged by a full run of each level.
+Each failed only ``record``, whose figures were still those of full-8 and
+pair-5, and the top also ``levels``, which reads the block's verdict. The
+figures of both reports were then written to ``signoff.csv`` and committed
+in 2044256. The one ``make signoff`` from a clean checkout of 2044256
+built full-10 and pair-8 and ended as follows (``make_signoff.rst``).
+
+.. code-block:: text
+
+   SIGNOFF PASS dpin_adapter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dpin_pair: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The main figures of both runs are listed below, with full-8 and pair-5
+for comparison.
+
+=================================== ================== ================== ================== ==================
+Item                                full-8             full-10            pair-5             pair-8
+=================================== ================== ================== ================== ==================
+setup, SS / hold, FF (func)         +10.9 / +20.3 ps   +72.7 / +19.2 ps   +43.5 / +23.5 ps   +68.0 / +14.4 ps
+hold in shift, SS / FF              +37.8 / +20.3 ps   +44.1 / +13.8 ps   passes             +37.6 / +14.4 ps
+worst clock pin slew, TT            41.6 ps            43.4 ps            38.8 ps            33.8 ps
+IR drop, VDD / VSS                  0.94% / 1.03%      0.94% / 1.03%      0.73% / 0.61%      0.73% / 0.61%
+routing, DRC, LVS                   0 markers, pass    0 markers, pass    0 markers, pass    0 markers, pass
+gate simulation                     20 of 20           20 of 20           20 of 20           20 of 20
+mutants, all / control              96.7% / 90%        96.7% / 90%        93.3% / 100%       93.3% / 100%
+cells placed                        58,628             55,778             5,429              5,153
+cell area                           7,841 um2          7,550 um2          626 um2            597 um2
+power in the workload               115.8 mW           115.7 mW           233.3 mW           233.1 mW
+=================================== ================== ================== ================== ==================
+
+Flat timing of full-10 and pair-8 passed in both modes at SS and FF with
+no unconstrained endpoint: worst setup +68.0 ps, hold +14.0 ps (shift, FF)
+and +14.4 ps (func, FF), AXI input hold +168.2 ps at SS and +61.1 ps at FF.

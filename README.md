@@ -9,7 +9,7 @@ the hard block `dpin_adapter` (ASAP7, `core_clk` at 1.06 GHz, 16
 register-file macros, six regional clock gates), which the top level
 `dpin_pair` places twice.
 
-![dpin_adapter, routed, M2 to M7, regions and macros labelled (run full-8, drawn by flow/dpin_adapter/routed_image.py)](runs/routed_small.png)
+![dpin_adapter, routed, M2 to M7, regions and macros labelled (run full-10, drawn by flow/dpin_adapter/routed_image.py)](runs/routed_small.png)
 
 ## Test command
 
@@ -24,19 +24,20 @@ and runs the sign-off tool on both levels: `lock`, `design`, `bench`,
 `coverage` and `mutants`, and `--early` on the placed block and on the
 top's synthesized netlist.
 
-In a clean clone of commit d57aec7, with an empty HOME, the command passed
-all six steps in 24 minutes on this machine, while another build ran
-beside it.
+In a clean clone of commit 2044256, with an empty HOME, the command passed
+all six steps in 28 minutes on this machine, while the clean `make
+signoff` below ran beside it.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, with the
 ECO stage, runs the full sign-off of each level, the measurement scripts
-and the flat timing script. It was run once as one command
-(`make -k -j3 signoff`) in a clean clone of d57aec7 with an empty build
-folder, in 1 hour 36 minutes (`runs/make_signoff.rst`). `make handoff
-RUN=NAME` then builds the hand-off package under `build/handoff`. It was
-built from full-8: its clock table by region and gated share are in
-`doc/handoff/clock_table.rst`, its pin map in `doc/handoff/pin_map.rst`,
-and its contents and checksums in `doc/release_notes.rst`.
+and the flat timing script. It was run as one command (`make -k -j3
+signoff`) in a clean clone of 2044256 with an empty build folder, in 1
+hour 54 minutes (`runs/make_signoff.rst`). `make handoff RUN=NAME` then
+builds the hand-off package under `build/handoff`. It was built from
+full-10: its
+clock table by region and gated share are in `doc/handoff/clock_table.rst`,
+its pin map in `doc/handoff/pin_map.rst`, and its contents and checksums
+in `doc/release_notes.rst`.
 
 ## Tools
 
@@ -48,60 +49,55 @@ Verilator 5, Icarus Verilog 13 and Python 3.
 ## Targets and results
 
 The table gives each target of the specification against the figure of the
-latest full run, with the run and the commit it was built from. Run full-8
-is the block and run pair-5 the top, both built by one `make signoff` in a
-clean checkout of commit d57aec7 (`runs/make_signoff.rst`,
+latest full run, with the run and the commit it was built from. Run
+full-10 is the block and run pair-8 the top, both built by one `make
+signoff` in a clean checkout of commit 2044256 (`runs/make_signoff.rst`,
 `runs/signoff_full.rst`). Figures that rest on the register files'
 typical-only Liberty view (with its 10% derate) or, at the top, on the
 copies' abstract and Liberty views are estimates, and are marked so.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Input / output throughput | at least 16.0 bytes per cycle | 16.0 / 16.0 | sign-off `bench`, full-8 | met |
-| Slot latency, worst slot position | at most 9 core cycles | 7 | `scripts/latency.sh`, full-8 | met |
-| Routed setup, `func`, SS, block | no miss | +10.9 ps (estimate) | sign-off, full-8 | met |
-| Routed hold, `func`, FF, block | no miss | +20.3 ps (estimate) | sign-off, full-8 | met |
-| Routed hold, `shift`, block | no miss, 10 ps kept | +37.8 ps (SS), +20.3 ps (FF) | sign-off, full-8 | met |
-| Setup / hold, both modes, top | no miss | +43.5 ps (SS) / +23.5 ps (FF) (estimate) | sign-off, pair-5 | met |
-| Flat setup / hold, both levels, both modes | no miss, no unconstrained endpoint | +10.8 ps / +20.3 ps, 0 unconstrained endpoints (estimate) | `scripts/flat_timing`, full-8 and pair-5 | met |
-| Slew, capacitance, fanout, both levels | Liberty and 320 ps; clock pins 60 ps at TT | no pin over; worst clock pin 41.6 ps (block), 38.8 ps (top) | sign-off, full-8 and pair-5 | met |
-| Insertion delay, `core_clk` / `rx_clk` | at most 350 ps | 308.2 / 155.1 ps (SS) | `scripts/clock_table`, full-8 | met, 41.8 ps margin |
-| Insertion delay, `cfg_clk` | at most 420 ps | 315.4 ps (SS) | `scripts/clock_table`, full-8 | met |
-| Skew within `core_clk` / `cfg_clk` / `rx_clk` | at most 80 ps | 46.5 / 7.4 / 20.4 ps (SS) | `scripts/clock_table`, full-8 | met, 33.5 ps margin |
-| `core_clk` flops behind a regional gate | at least 85% | 99.76% (6,123 of 6,138) | `scripts/gating_share`, full-8 | met |
-| SLVT share of cells | at most 32% | 23.00% of 58,628 | `scripts/vt_mix`, full-8 | met |
-| Starting utilization | 52% | 52.2% (53.2% placed) | `scripts/utilization`, full-8 | met |
-| Die area of the block | at most 21,200 um2 | 21,195 um2 (203.9 x 103.95 um) | sign-off `goals`, full-8 | met |
-| Static IR drop in the block | at most 1.3% | 0.94% (VDD), 1.03% (VSS) | sign-off `ir`, full-8 | met |
-| Static IR drop at the top | at most 1.2% | 0.73% (VDD), 0.61% (VSS), bumps at 21.6 um | sign-off `ir`, pair-5 | met |
-| Routing, DRC, LVS, both levels | clean | 0 router markers, DRC and LVS pass | sign-off, full-8 and pair-5 | met |
-| Gate simulation, block / top | every run | 20 of 20 / 20 of 20 | sign-off `gatesim`, full-8 and pair-5 | met |
-| RTL comparison, equivalence | no difference | no difference; 7,092 of 7,316 registers proved, the rest by 64 random runs | sign-off `rtl`, `equiv`, full-8 | met |
-| Scan chains flushed | every chain | 20 of 20 | `scripts/scan_shift`, full-8 | met |
-| Control outputs after reset, four-state | none unknown | none unknown | `scripts/reset_xcheck.sh`, full-8 | met |
-| Line and branch coverage | at least 90% | 99.5% / 98.8% | sign-off `coverage`, full-8 | met |
-| Mutants caught, all / control | 85% / 70% | block 96.7% / 90%, top 93.3% / 100% | sign-off `mutants`, full-8 and pair-5 | met |
-| Idle-stream power, one stream of four | not set | 65.6 mW against 105.9 mW with four, 38% less, at TT (estimate) | `scripts/idle_power`, full-8 | measured |
+| Input / output throughput | at least 16.0 bytes per cycle | 16.0 / 16.0 | sign-off `bench`, full-10 | met |
+| Slot latency, worst slot position | at most 9 core cycles | 7 | `scripts/latency.sh`, full-10 | met |
+| Routed setup, `func`, SS, block | no miss | +72.7 ps (estimate) | sign-off, full-10 | met |
+| Routed hold, `func`, FF, block | no miss | +19.2 ps (estimate) | sign-off, full-10 | met |
+| Routed hold, `shift`, block | no miss, 10 ps kept | +44.1 ps (SS), +13.8 ps (FF) | sign-off, full-10 | met |
+| Setup / hold, both modes, top | no miss | +68.0 ps (SS) / +14.4 ps (FF) (estimate) | sign-off, pair-8 | met |
+| Flat setup / hold, both levels, both modes | no miss, no unconstrained endpoint | +68.0 ps / +14.0 ps, 0 unconstrained endpoints (estimate) | `scripts/flat_timing`, full-10 and pair-8 | met |
+| Slew, capacitance, fanout, both levels | Liberty and 320 ps; clock pins 60 ps at TT | no pin over; worst clock pin 43.4 ps (block), 33.8 ps (top) | sign-off, full-10 and pair-8 | met |
+| Insertion delay, `core_clk` / `rx_clk` | at most 350 ps | 307.1 / 155.2 ps (SS) | `scripts/clock_table`, full-10 | met, 42.9 ps margin |
+| Insertion delay, `cfg_clk` | at most 420 ps | 321.9 ps (SS) | `scripts/clock_table`, full-10 | met |
+| Skew within `core_clk` / `cfg_clk` / `rx_clk` | at most 80 ps | 46.6 / 8.3 / 21.5 ps (SS) | `scripts/clock_table`, full-10 | met, 33.4 ps margin |
+| `core_clk` flops behind a regional gate | at least 85% | 99.76% (6,123 of 6,138) | `scripts/gating_share`, full-10 | met |
+| SLVT share of cells | at most 32% | 24.18% of 55,778 | `scripts/vt_mix`, full-10 | met |
+| Starting utilization | 52% | 52.2% (53.2% placed) | `scripts/utilization`, full-10 | met |
+| Die area of the block | at most 21,200 um2 | 21,195 um2 (203.9 x 103.95 um) | sign-off `goals`, full-10 | met |
+| Clock, hold and repair cells added, block | at most 9,000 (the plan's repair line) | 8,808, of them 887 before the SRAM inputs | `scripts/macro_hold`, full-10 | met |
+| Static IR drop in the block | at most 1.3% | 0.94% (VDD), 1.03% (VSS) | sign-off `ir`, full-10 | met |
+| Static IR drop at the top | at most 1.2% | 0.73% (VDD), 0.61% (VSS), bumps at 21.6 um | sign-off `ir`, pair-8 | met |
+| Routing, DRC, LVS, both levels | clean | 0 router markers, DRC and LVS pass | sign-off, full-10 and pair-8 | met |
+| Gate simulation, block / top | every run | 20 of 20 / 20 of 20 | sign-off `gatesim`, full-10 and pair-8 | met |
+| RTL comparison, equivalence | no difference | no difference; 7,092 of 7,316 registers proved, the rest by 64 random runs | sign-off `rtl`, `equiv`, full-10 | met |
+| Scan chains flushed | every chain | 20 of 20 | `scripts/scan_shift`, full-10 | met |
+| Control outputs after reset, four-state | none unknown | none unknown | `scripts/reset_xcheck.sh`, full-10 | met |
+| Line and branch coverage | at least 90% | 99.5% / 98.8% | sign-off `coverage`, full-10 | met |
+| Mutants caught, all / control | 85% / 70% | block 96.7% / 90%, top 93.3% / 100% | sign-off `mutants`, full-10 and pair-8 | met |
+| Idle-stream power, one stream of four | not set | 65.5 mW against 105.8 mW with four, 38% less, at TT (estimate) | `scripts/idle_power`, full-10 | measured |
 
 `NUM_STREAMS` is 4. The first synthesis gave 29,256 cells for 2 streams,
 34,607 for 3 and 39,860 for 4 (`runs/synth_streams.rst`), and the placed
 block with 4 streams holds 47,555 cells (place-v2), the nearest to the
-50,000 of the estimate. The routed block of run full-8 holds 58,628 cells.
+50,000 of the estimate. The routed block of run full-10 holds 55,778 cells.
 
 ## Status
 
-Neither level is signed off. The one `make signoff` from a clean checkout
-of d57aec7 ended `SIGNOFF FAIL dpin_adapter: 28 passed; failed: record`,
-so make stopped before the top's sign-off and flat timing, which were then
-run by hand in the same checkout on the same builds. They ended `SIGNOFF
-FAIL dpin_pair: 29 passed; failed: levels` and flat timing passed. Every
-other check of both levels passed. The block's `record` check failed
-because `runs/signoff.csv` still held the figures of the run before
-(full-7), and the top's `levels` check failed because it reads the block's
-verdict. `runs/signoff.csv` now holds the figures of full-8 and pair-5 from
-their sign-off reports, so a second clean run of the same files is
-expected to pass at both levels. That run has not been made, and the
-release 1.0 bars (`signoff run --release`) have not been run.
+Both levels are signed off. The one `make signoff` from a clean checkout
+of 2044256 ended `SIGNOFF PASS dpin_adapter: 29 passed` and `SIGNOFF PASS
+dpin_pair: 30 passed`, every measurement script passed, and flat timing
+passed in both modes at SS and FF. `signoff run --release` then passed on
+both levels on the same builds, and release 1.0 is recorded at that
+commit in `doc/release_notes.rst`. `signoff/pending` is empty.
 
 The RTL is frozen at commit 1caed9d. Two changes followed, each with its
 reason: the joint-reset fault that the gate simulation found (1b3ab41,
@@ -110,25 +106,19 @@ constant, with the assertion guard for a random start (994a2aa). The
 frozen synthesis has 6,394 um2 of standard cells and 3,933 um2 of macros,
 and the outline is set at 203.9 x 103.95 um, its 52% starting utilization.
 
-Closed since the runs full-6 and pair-3: the block's IR drop (new grid,
-`runs/ir_drop.rst`), the RTL comparison, shift-mode hold at the scan
-inputs, the clock margins (core insertion 308.2 ps and skew 46.5 ps at SS),
-the AXI hold in flat timing and the unconstrained endpoints
-(`runs/interface_timing.rst`), the PHY hold cells at the top, the slew at
-the top's `cfg_phase` registers (`runs/pair_regions.rst`), the top's gate
-simulation, and an ECO stage that works (`runs/eco_stage.rst`).
+Closed since runs full-8 and pair-5: the repair line of 9,000 cells
+(`runs/hold_cells.rst`), the derates in the views' check values, which
+bring the top's AXI hold within 4 to 7 ps of flat timing
+(`runs/interface_timing.rst`), and a leaf that the tree builder shared
+between the two `cfg_phase` registers (`runs/pair_regions.rst`).
 
-Open, each with its row in `signoff/pending` or in the records:
+Open:
 
-- `scripts/macro_hold` fails: the flow added 11,658 cells against the
-  plan's repair line of 9,000. The shift-mode hold sessions after the tree
-  leave `scan_en` free and so pad D and SI paths that are idle in shift;
-  the 30 ps margin at FF of d57aec7 added about 3,100 such cells and took
-  block setup from +75.5 ps (full-7) to +10.9 ps.
-- The copies' Liberty views read AXI input hold 21 to 39 ps better than
-  flat timing, because the views carry no derate on their check arcs and
-  the boundary nets are split between the two parasitic files. Both pass.
-- The views give the top no `scan_clk` arcs of their own.
+- The views give the top no `scan_clk` arcs of their own, so the top's
+  shift-mode timing of the copies rests on flat timing.
+- The views read AXI input hold 4 to 7 ps better than flat timing, which
+  drops the block's side of each boundary net. Both pass with over 60 ps.
+- The repair line is met with 192 cells to spare.
 
 Weaknesses found and not settled in the specification:
 
