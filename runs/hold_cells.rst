@@ -55,7 +55,7 @@ setup, SS (sign-off)                  +10.9 ps    +72.7 ps
 hold, func, FF (sign-off)             +20.3 ps    +19.2 ps
 hold, shift, SS / FF (sign-off)       +37.8 /     +44.1 /
                                       +20.3 ps    +13.8 ps
-output hold, shift, FF (sign-off)     n/a         +25.3 ps
+output hold, shift, FF (sign-off)     +20.9 ps    +25.3 ps
 ===================================== =========== ===========
 
 The ECO stage found shift hold at FF at +7.2 ps after routing, repaired
@@ -64,3 +64,6 @@ shift endpoint at sign-off is a D path into a synchronizer's first stage
 (``lane_locked`` to ``g_lane_lock[2]``) at +13.8 ps, which keeps the 10 ps
 that shift endpoints must keep. ``scripts/macro_hold`` passes with 192
 cells to spare, so the repair line of DR-11 is met but with little room.
+
+Full-10, built by the clean ``make signoff`` of commit 2044256, repeats
+every figure of this table (``make_signoff.rst``).
