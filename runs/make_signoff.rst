@@ -64,6 +64,10 @@ checkout on the same builds. Each bad input was rejected, and the
 hand-off package was built. ``make handoff-cases`` and the two other case
 targets are not part of ``make signoff``.
 
+``signoff.csv`` had been written from the sign-off reports of full-9 and
+pair-7. A full run of each level with ``--record`` in the same checkout
+afterwards wrote the same file, byte for byte.
+
 4. Earlier run, full-8 and pair-5
 =================================
 
