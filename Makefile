@@ -316,3 +316,6 @@ test:
 
 # The hand-off package
 -include flow/handoff.mk
+
+# Release 1.1, a functional ECO on the 1.0 database
+-include eco/eco.mk

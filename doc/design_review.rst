@@ -320,3 +320,44 @@ R3-8         flat ``check_setup`` clean in both modes                closed
 R3-9         no slew over its limit at the top                       closed
 R3-10        the top's gate simulation passes 20 of 20               closed
 ============ ======================================================= ========
+
+5. Release 1.1 ECO plan
+=======================
+
+Release 1.1 widens CNT_PKT to 32 bits as an ECO on the routed 1.0 block
+(specification, section 14). The finding that started it is listed first,
+as CNT-1. The plan of the ECO was then reviewed once against the
+requirements and the landed project, and its findings are E-1 to E-5. The
+table gives each case with the test or run that covers it, and section 6
+gives the state after the runs of release 1.1.
+
+===== ======== ======================================== ======================================== ===========================
+Case  Severity Failing case                             Fix                                      Covered by
+===== ======== ======================================== ======================================== ===========================
+CNT-1 high     One stream at UHBR20 carries about 38    CNT_PKT[s] holds 32 bits and saturates   bench run
+               million packets a second at LEN 252, so  at ``32'hFFFF_FFFF``, about 110 s at the ``packet_count``, which fails
+               the 16-bit CNT_PKT saturates after about full rate. ID reads ``32'h4450_0101``.   on the 1.0 RTL; the
+               1.7 ms and a read once a frame always                                             saturation proof
+               returns ``16'hFFFF``.                                                             (``runs/eco_counter_test.rst``)
+E-1   high     The top is signed off again with the     The top has a 1.1 configuration and      ``levels`` and ``bench`` of
+               1.1 views, but its design file lists the design file of its own, with the patched the 1.1 top
+               1.0 RTL, so ``levels`` fails and the     copy, the 1.1 views and GDS and the 1.1
+               top's bench runs 16-bit counters.        block run. The 1.0 files stay.
+E-2   high     A repairing session writes back the      Extraction runs in a session that writes ECO run record
+               database that it extracted, OpenRCX has  only the SPEF, repair reads the         (``runs/eco_1_1.rst``);
+               rewritten the wires, and the kept wires  unextracted database with it, and the    routing, DRC and LVS of 1.1
+               then read back with hundreds of          route takes only the nets without wires.
+               thousands of markers.                    If that fails, its cause is recorded and
+                                                        the block is routed from the kept guides.
+E-3   medium   runs/signoff.csv has no rows for the 1.1 Each 1.1 configuration runs in full with ``record`` in the clean
+               configurations, so ``record`` fails in   ``--record`` before the clean run.       ``make signoff``
+               the clean run and make stops.
+E-4   medium   CNT_PKT bits 31 to 16 reach the read     The frozen table excepts exactly the     ``frozen`` of the 1.1 block
+               data registers of ``u_axi_slave``, and   changed cone: the counters, the read
+               64 registers are new, so an except that  data bits, the registers after the new
+               names only the register file fails.      scan flops and the removed cells.
+E-5   medium   The top's macro entry takes one Liberty  One view per corner holds both modes'    the 1.1 top's shift timing
+               per corner, so separate shift views are  arcs, and the top's shift SDC clocks the against flat timing
+               either unread or replace the functional  copies at their ``scan_clk`` pins.       (``runs/views_both_modes.rst``)
+               arcs.
+===== ======== ======================================== ======================================== ===========================

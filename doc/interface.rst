@@ -125,7 +125,7 @@ LOAD_PENDING and sets SWAP_DONE.
 ============ ========== ====== ==========================================================
 Address      Name       Access Fields
 ============ ========== ====== ==========================================================
-``0x000``    ID         RO     ``32'h4450_0100``
+``0x000``    ID         RO     ``32'h4450_0101``, fields in the table below
 ``0x004``    PARAMS     RO     [2:0] ``NUM_STREAMS``
 ``0x008``    CTRL       RW     [3:0] STREAM_EN, [8] INGRESS_ON (reset 1)
 ``0x00C``    STATUS     RO     [3:0] STOPPED, [7:4] LANE_LOCK, [8] LINK_UP, [9] MTP_LOCK,
@@ -140,16 +140,33 @@ Address      Name       Access Fields
 ``0x040+8s`` HOP[s]     RW     [10:0] HopID, reset 0
 ``0x044+8s`` LEN[s]     RW     [8:0] payload length in bytes, reset 252
 ``0x060+4s`` CNT_OVF[s] RW0    [15:0] MTPs dropped by stream s
-``0x070+4s`` CNT_PKT[s] RW0    [15:0] packets of stream s written to the packet buffer
+``0x070+4s`` CNT_PKT[s] RW0    [31:0] packets of stream s written to the packet buffer
 ``0x100+4i`` SHADOW[i]  RW     [2] VALID, [1:0] STREAM, reset 0 (i = 0 to 63)
 ``0x200+4i`` ACTIVE[i]  RO     [2] VALID, [1:0] STREAM (i = 0 to 63)
 ============ ========== ====== ==========================================================
 
-RW0 marks a counter. Counters saturate at ``16'hFFFF``, and any write clears
-them. A write to LEN with a value that is not a multiple of 4 from 4 to 256
+RW0 marks a counter. CNT_PKT saturates at ``32'hFFFF_FFFF`` and the other
+counters at ``16'hFFFF``, and any write clears them. At the full rate of one
+stream (about 38 million packets a second at the reset LEN of 252 bytes),
+CNT_PKT saturates after about 110 s. A write to LEN with a value that is not a multiple of 4 from 4 to 256
 is refused with SLVERR. A write to SHADOW while SWAP_ARMED or LOAD_PENDING is
 set is refused with SLVERR. ``status_irq`` is high while any bit of IRQ is set
 together with its bit in IRQ_EN.
+
+ID identifies the block and its revision as follows.
+
+========= ========= =========================================================
+Bits      Value     Meaning
+========= ========= =========================================================
+[31:16]   ``4450``  block code, ASCII "DP"
+[15:8]    ``01``    major revision
+[7:0]     ``01``    minor revision, ``00`` in release 1.0
+========= ========= =========================================================
+
+Release 1.0 differs from this description in two registers only. Its ID
+reads ``32'h4450_0100``, and its CNT_PKT[s] holds 16 bits ([15:0]), saturates
+at ``16'hFFFF`` and reads 0 in bits 31 to 16. Every other register and port
+is the same in both releases.
 
 The registers on ``cfg_clk`` are CTRL, IRQ_EN, HOP, LEN and SHADOW. The
 registers on ``core_clk`` are STATUS, IRQ, the counters, ACTIVE, and the

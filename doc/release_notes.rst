@@ -32,7 +32,7 @@ both levels on the same builds. No item is pending (section 3).
 The package is built by ``make handoff`` under ``build/handoff``. Its files
 are listed below, with the SHA-256 sum of the layout and of the netlist.
 
-.. begin contents
+.. begin contents 1.0
 
 ========================== =========================== ====================================================================
 File                       Contents                    SHA-256
@@ -53,7 +53,7 @@ File                       Contents                    SHA-256
 ``pin_map.rst``            pin map
 ========================== =========================== ====================================================================
 
-.. end contents
+.. end contents 1.0
 
 The Liberty views and the abstract are written from the routed database,
 each Liberty view in a session with its corner alone. The Liberty writer
@@ -74,8 +74,8 @@ and cause. An item of ``dpin_pair`` or of the flat timing would concern
 the project's own top level, and would be listed because the router's top
 level meets the same points.
 
-.. begin pending
+.. begin pending 1.0
 
 No item is pending.
 
-.. end pending
+.. end pending 1.0

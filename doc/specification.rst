@@ -706,3 +706,26 @@ Stopping three streams saves 40.3 mW (38%), or 13.4 mW for each stream,
 and 34.3 mW of the saving is in the stream buffer macros. The macro figures
 come from the kit's register-file Liberty, which charges every clock edge
 the same energy, so they are estimates.
+
+14. Releases
+============
+
+This datasheet describes release 1.1. The releases are listed below, and
+each one's register changes are given in the Interface document, section 5.
+
+======= ================================================== ===================
+Release Change                                              Pins
+======= ================================================== ===================
+1.0     first release                                       as in section 2
+1.1     CNT_PKT[s] widened to 32 bits, ID ``32'h4450_0101`` unchanged
+======= ================================================== ===================
+
+Release 1.1 is built as an ECO on the routed database of 1.0, so every
+figure of sections 4 to 13 that does not name 1.1 holds for both. The
+16-bit CNT_PKT of 1.0 saturated too early to be of use. At UHBR20 one
+stream carries about 77.6 Gb/s, which is about 38 million packets a second
+at the reset LEN of 252 bytes, so 65,535 packets pass in about 1.7 ms, a
+tenth of a 60 Hz frame. Software that sampled the counter once a frame read
+``16'hFFFF`` every time. The 32-bit counter of 1.1 saturates after about
+110 s at that rate. Software can tell the releases apart by the low byte of
+ID, which is the minor revision (``8'h00`` in 1.0, ``8'h01`` in 1.1).

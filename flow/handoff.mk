@@ -7,8 +7,28 @@ COMMIT  ?= $(shell git -C $(ROOT) rev-parse --short HEAD)
 VERSION ?= 1.0
 
 PACKAGE       := $(ROOT)/build/handoff/dpin_adapter_$(VERSION)
-HANDOFF_CHECK := $(ROOT)/build/handoff/check
-HANDOFF_CASES := $(ROOT)/build/handoff/cases
+HANDOFF_CHECK := $(ROOT)/build/handoff/check_$(VERSION)
+HANDOFF_CASES := $(ROOT)/build/handoff/cases_$(VERSION)
+
+# Release 1.0 is the flow's own database, release 1.1 the ECO's. Each
+# release keeps its clock table and pin map in a folder of its own.
+ifeq ($(VERSION),1.0)
+PACKAGE_RESULTS  = $(RESULTS)
+PACKAGE_VIEWS    = $(HANDOFF)
+PACKAGE_LOGS     = $(LOGS)
+PACKAGE_DOCS     = doc/handoff
+PACKAGE_NEEDS    = views gds
+PACKAGE_SESSION  = $(BACKEND) run
+else ifeq ($(VERSION),1.1)
+PACKAGE_RESULTS  = $(ECO_RESULTS)
+PACKAGE_VIEWS    = $(ECO_HANDOFF)
+PACKAGE_LOGS     = $(ECO_LOGS)
+PACKAGE_DOCS     = doc/handoff/1.1
+PACKAGE_NEEDS    = eco-views
+PACKAGE_SESSION  = $(ECO_RUN) run
+else
+$(error VERSION must be 1.0 or 1.1)
+endif
 
 .PHONY: handoff handoff-cases
 
@@ -19,26 +39,27 @@ HANDOFF_CASES := $(ROOT)/build/handoff/cases
 # One SS session for each mode, on the final database and its SPEF
 # $(1) mode, $(2) source SDC
 define handoff_sdc
-$(call one_corner,scripts/handoff_sdc.tcl,8_handoff_sdc_$(1),slow,\
+$(PACKAGE_SESSION) RUN_SCRIPT=$(ROOT)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=8_handoff_sdc_$(1) CORNERS=slow \
   DPIN_HANDOFF_MODE=$(1) DPIN_HANDOFF_SOURCE=$(ROOT)/$(2) \
   DPIN_HANDOFF_OUTPUT=$(PACKAGE)/dpin_adapter_$(1).sdc DPIN_HANDOFF_DUMP=$(HANDOFF_CHECK)/$(1)_as_signed_off.sdc \
-  DPIN_HANDOFF_ODB=$(RESULTS)/6_final.odb DPIN_HANDOFF_SPEF=$(RESULTS)/6_final.spef \
-  DPIN_HANDOFF_RUN=$(RUN) DPIN_HANDOFF_COMMIT=$(COMMIT)) \
-&& grep -q '^handoff sdc: $(1) done' $(LOGS)/8_handoff_sdc_$(1).log
+  DPIN_HANDOFF_ODB=$(PACKAGE_RESULTS)/6_final.odb DPIN_HANDOFF_SPEF=$(PACKAGE_RESULTS)/6_final.spef \
+  DPIN_HANDOFF_RUN=$(RUN) DPIN_HANDOFF_COMMIT=$(COMMIT) \
+&& grep -q '^handoff sdc: $(1) done' $(PACKAGE_LOGS)/8_handoff_sdc_$(1).log
 endef
 
-handoff: views gds
+handoff: $(PACKAGE_NEEDS)
 	@[ -n "$(RUN)" ] || { echo "handoff: name the routed run, for example RUN=full-6"; exit 1; }
 	rm -rf $(PACKAGE) $(HANDOFF_CHECK)
 	mkdir -p $(PACKAGE) $(HANDOFF_CHECK)
 
 # Views
-	cp $(RESULTS)/6_final.gds $(PACKAGE)/dpin_adapter.gds
-	cp $(RESULTS)/6_final.v $(PACKAGE)/dpin_adapter.v
-	cp $(HANDOFF)/dpin_adapter.lef $(PACKAGE)/
+	mkdir -p $(PACKAGE_DOCS)
+	cp $(PACKAGE_RESULTS)/6_final.gds $(PACKAGE)/dpin_adapter.gds
+	cp $(PACKAGE_RESULTS)/6_final.v $(PACKAGE)/dpin_adapter.v
+	cp $(PACKAGE_VIEWS)/dpin_adapter.lef $(PACKAGE)/
 	for corner in ss tt ff; do \
-	  cp $(HANDOFF)/dpin_adapter_$$corner.lib $(PACKAGE)/ \
-	  && cp $(RESULTS)/6_final.spef $(PACKAGE)/dpin_adapter_$$corner.spef || exit 1; \
+	  cp $(PACKAGE_VIEWS)/dpin_adapter_$$corner.lib $(PACKAGE)/ \
+	  && cp $(PACKAGE_RESULTS)/6_final.spef $(PACKAGE)/dpin_adapter_$$corner.spef || exit 1; \
 	done
 
 # Stand-alone constraints
@@ -52,20 +73,20 @@ handoff: views gds
 
 # Pin map
 	scripts/handoff_pins --lef $(PACKAGE)/dpin_adapter.lef --netlist $(PACKAGE)/dpin_adapter.v \
-	  --run $(RUN) --commit $(COMMIT) --out doc/handoff/pin_map.rst
+	  --run $(RUN) --commit $(COMMIT) --out $(PACKAGE_DOCS)/pin_map.rst
 
 # Clock table, written also when a figure misses so that the miss shows
 	@status=0; \
-	MEASURE_OUT=build/handoff/measure scripts/clock_table --odb $(RESULTS)/6_final.odb \
-	  --spef $(RESULTS)/6_final.spef || status=1; \
-	MEASURE_OUT=build/handoff/measure scripts/gating_share --odb $(RESULTS)/6_final.odb || status=1; \
-	scripts/handoff_clock_table --summary build/handoff/measure/clock_table/summary.tsv \
-	  --gating build/handoff/measure/gating_share/report.txt \
-	  --run $(RUN) --commit $(COMMIT) --out doc/handoff/clock_table.rst || exit 1; \
+	MEASURE_OUT=build/handoff/measure_$(VERSION) scripts/clock_table --odb $(PACKAGE_RESULTS)/6_final.odb \
+	  --spef $(PACKAGE_RESULTS)/6_final.spef || status=1; \
+	MEASURE_OUT=build/handoff/measure_$(VERSION) scripts/gating_share --odb $(PACKAGE_RESULTS)/6_final.odb || status=1; \
+	scripts/handoff_clock_table --summary build/handoff/measure_$(VERSION)/clock_table/summary.tsv \
+	  --gating build/handoff/measure_$(VERSION)/gating_share/report.txt \
+	  --run $(RUN) --commit $(COMMIT) --out $(PACKAGE_DOCS)/clock_table.rst || exit 1; \
 	exit $$status
 
 # Notes and checksums
-	cp doc/handoff/clock_table.rst doc/handoff/pin_map.rst $(PACKAGE)/
+	cp $(PACKAGE_DOCS)/clock_table.rst $(PACKAGE_DOCS)/pin_map.rst $(PACKAGE)/
 	sed 's|^\.\. include:: handoff/|.. include:: |' doc/integration.rst > $(PACKAGE)/integration.rst
 	cd $(PACKAGE) && sha256sum dpin_adapter* clock_table.rst pin_map.rst integration.rst > SHA256SUMS
 	scripts/handoff_notes --notes doc/release_notes.rst --sums $(PACKAGE)/SHA256SUMS \
@@ -91,9 +112,9 @@ handoff-cases:
 	! scripts/handoff_pins --lef $(HANDOFF_CASES)/no_vdd.lef --netlist $(PACKAGE)/dpin_adapter.v \
 	  --run case --commit case > $(HANDOFF_CASES)/no_vdd.log
 	grep -q 'no power pin VDD' $(HANDOFF_CASES)/no_vdd.log
-	sed -f tests/cases/handoff_clock_table_no_fast.sed build/handoff/measure/clock_table/summary.tsv \
+	sed -f tests/cases/handoff_clock_table_no_fast.sed build/handoff/measure_$(VERSION)/clock_table/summary.tsv \
 	  > $(HANDOFF_CASES)/summary_no_fast.tsv
 	! scripts/handoff_clock_table --summary $(HANDOFF_CASES)/summary_no_fast.tsv \
-	  --gating build/handoff/measure/gating_share/report.txt --run case --commit case \
+	  --gating build/handoff/measure_$(VERSION)/gating_share/report.txt --run case --commit case \
 	  --out $(HANDOFF_CASES)/clock_table.rst
 	@echo "handoff-cases: every bad input was rejected"

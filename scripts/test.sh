@@ -55,6 +55,14 @@ step adapter_function signoff_step build/ci/adapter_function \
 step pair_function signoff_step build/ci/pair_function \
   signoff/dpin_pair.toml --only lock,design,bench,coverage,mutants
 
+# Function of release 1.1, on the patched copy
+step eco_source make eco-source
+step eco_proof scripts/packet_count_proof.sh
+step adapter_1_1_function signoff_step build/ci/adapter_1_1_function \
+  signoff/dpin_adapter_1_1.toml --only lock,design,bench
+step pair_1_1_function signoff_step build/ci/pair_1_1_function \
+  signoff/dpin_pair_1_1.toml --only lock,design,bench
+
 # Constraints and taps before routing
 step adapter_early signoff_step build/ci/adapter_early \
   signoff/dpin_adapter.toml --early "$ADAPTER_RESULTS/3_place.odb"
