@@ -274,3 +274,11 @@ both copies, and the top's own registers form chains of their own. Note
 that OpenSTA passes no rising edge through a clock gate whose SE pin is
 held at 1, so a plain OpenSTA session on the ``shift`` SDC reports the gated
 registers as unconstrained.
+
+The Liberty views of release 1.1 hold both modes' arcs in one cell for each
+corner. The functional arcs are those of 1.0, and the shift-mode arcs start
+at the ``scan_clk`` pin and carry the condition ``test_mode = 1``. In
+``shift`` the top clocks each copy at its ``scan_clk`` pin and holds
+``core_clk`` and ``rx_clk`` at 0. In ``func`` the top holds ``scan_clk`` at
+0, because the copies' ``scan_clk`` pins would otherwise be clock pins
+without a clock. The views of release 1.0 carry the functional arcs alone.

@@ -2,12 +2,13 @@
 Arda-DPIN Hand-off Release Notes
 =================================
 
-1. Release
-==========
+1. Releases
+===========
 
-This release delivers the hard block ``dpin_adapter``, the DisplayPort IN
+Each release delivers the hard block ``dpin_adapter``, the DisplayPort IN
 tunnel adapter of the router, as a routed ASAP7 layout with its views. The
-version, the commit it was built from and the routed run are listed below.
+releases, the commits they were built from and their routed runs are listed
+below.
 
 .. begin release
 
@@ -19,18 +20,68 @@ Version Commit  Block run
 
 .. end release
 
-The figures in the package come from that run, which one ``make
-signoff`` built from a clean checkout of the commit, together with the top
-level as run pair-8. Both levels are signed off. The block's sign-off and
-the top's ended SIGNOFF PASS in that run, the measurement scripts and the
-flat timing script passed, and ``signoff run --release`` then passed on
-both levels on the same builds. No item is pending (section 3).
+Release 1.1 is an ECO on the routed database of release 1.0. Nothing
+changes at the pins, so the abstract, the pin map and the constraints of
+1.0 stay valid, and the router's top level needs only the new GDS, netlist,
+Liberty views and parasitics.
 
-2. Contents
-===========
+2. Release 1.1
+==============
 
-The package is built by ``make handoff`` under ``build/handoff``. Its files
-are listed below, with the SHA-256 sum of the layout and of the netlist.
+2.1 Change for software
+-----------------------
+
+CNT_PKT[s] holds 32 bits and saturates at ``32'hFFFF_FFFF``, about 110 s
+at the full rate of one stream, where the 16 bits of 1.0 saturated after
+about 1.7 ms. ID reads ``32'h4450_0101``, and its low byte is the minor
+revision. No other register, field or behaviour changes (Arda-DPIN Ports
+and Registers, section 5).
+
+2.2 ECO against its goals
+-------------------------
+
+ECO_FIGURES
+
+2.3 Contents
+------------
+
+The package is built by ``make handoff VERSION=1.1`` under
+``build/handoff``. Its files are listed below, with the SHA-256 sum of the
+layout and of the netlist.
+
+.. begin contents 1.1
+
+.. end contents 1.1
+
+The Liberty views hold the functional arcs as in 1.0 and, in the same cell,
+the shift-mode arcs on ``scan_clk``, each with the condition
+``test_mode = 1``. The router's top level times the copies in shift mode at
+their ``scan_clk`` pins and must hold ``scan_clk`` at 0 in functional mode
+(Arda-DPIN Integration Notes).
+
+2.4 Pending items
+-----------------
+
+.. begin pending 1.1
+
+.. end pending 1.1
+
+3. Release 1.0
+==============
+
+The figures of the 1.0 package come from run full-10, which one ``make
+signoff`` built from a clean checkout of commit 2044256, together with the
+top level as run pair-8. Both levels ended SIGNOFF PASS in that run, the
+measurement scripts and the flat timing script passed, and ``signoff run
+--release`` then passed on both levels on the same builds. No item is
+pending (section 3.2). ``make handoff VERSION=1.0`` still builds this
+package from the 1.0 database.
+
+3.1 Contents
+------------
+
+The package is built by ``make handoff VERSION=1.0`` under
+``build/handoff``. Its files are listed below, with the SHA-256 sum of the layout and of the netlist.
 
 .. begin contents 1.0
 
@@ -66,8 +117,8 @@ SDC files read no file outside the package, and their port budgets count
 from the register clock pins that sign-off picked at the SS corner. Their
 use is described in the Arda-DPIN Integration Notes.
 
-3. Pending items
-================
+3.2 Pending items
+-----------------
 
 Any item that fails the project's sign-off is listed below with its figure
 and cause. An item of ``dpin_pair`` or of the flat timing would concern

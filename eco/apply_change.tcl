@@ -433,6 +433,120 @@ foreach inst $new_insts {
 puts [format "eco change: new cells placed at most %.1f um from their start" $farthest]
 
 # ----------------------------------------------------------------------------
+# Slew and capacitance
+# ----------------------------------------------------------------------------
+
+# The repair sessions see the new nets as pin loads only, and sign-off
+# found 230 slew misses on the copied cone when it was routed without this
+# step. The new nets are therefore repaired here on placement parasitics.
+# The cells of the 1.0 layout are held, so that only new cells are resized
+# and the rest of the change is buffers.
+set ::clock_tree_built 1
+read_sdc $::env(DPIN_SDC_FILE)
+estimate_parasitics -placement
+puts "eco change: before repair, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+
+# An old net that the change loads with three or more new pins gets a tap
+# buffer for them, so that the old driver sees one pin more and the
+# repair below can size the new load's driver.
+set new_loads [dict create]
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net isSpecial] || [$iterm isOutputSignal] } {
+      continue
+    }
+    if { [dict exists $pins_before [$net getName]] && [[$iterm getMTerm] getName] ni {CLK SE SI} } {
+      dict lappend new_loads [$net getName] $iterm
+    }
+  }
+}
+set taps 0
+dict for {name iterms} $new_loads {
+  if { [llength $iterms] < 3 } {
+    continue
+  }
+  set old_net [$block findNet $name]
+  set tap_name "u_register_file/eco_tap_$taps"
+  set tap [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] $tap_name]
+  set tap_net [odb::dbNet_create $block "${tap_name}_net"]
+  [$tap findITerm A] connect $old_net
+  [$tap findITerm Y] connect $tap_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getOrigin] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $tap setLocation [expr { $sum_x / [llength $iterms] }] [expr { $sum_y / [llength $iterms] }]
+  $tap setPlacementStatus PLACED
+  lappend new_insts $tap
+  dict set is_new $tap 1
+  odb::dbBoolProperty_create $tap dpin_eco_cell 1
+  record added $tap_name
+  incr taps
+}
+puts "eco change: $taps tap buffers on old nets"
+
+# Nets of the 1.0 layout are held, so that the repair works on new nets.
+set held_nets {}
+foreach net [$block getNets] {
+  if { [dict exists $pins_before [$net getName]] && ![$net isSpecial] && ![$net isDoNotTouch] } {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+set names_before [dict create]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set names_before [$inst getName] 1
+  dict set masters_before $inst [[$inst getMaster] getName]
+}
+estimate_parasitics -placement
+repair_design -slew_margin 15 -cap_margin 10
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+  if { [dict exists $masters_before $inst] && ![dict exists $is_new $inst]
+       && [[$inst getMaster] getName] ne [dict get $masters_before $inst] } {
+    utl::error FLW 977 "repair resized [$inst getName] of the 1.0 layout"
+  }
+}
+
+set buffers 0
+foreach inst [$block getInsts] {
+  if { ![dict exists $names_before [$inst getName]] } {
+    lappend new_insts $inst
+    dict set is_new $inst 1
+    odb::dbBoolProperty_create $inst dpin_eco_cell 1
+    record added [$inst getName]
+    incr buffers
+  }
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $is_new $inst] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+puts "eco change: repair added $buffers buffers, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations left"
+
+# ----------------------------------------------------------------------------
 # Wires
 # ----------------------------------------------------------------------------
 

@@ -191,17 +191,22 @@ PAIR_ECO_RESULTS := $(PAIR_HOME)/results/asap7/dpin_pair/$(ECO_VARIANT)
 PAIR_ECO_VIEWS   := $(PAIR_HOME)/views_$(ECO_VARIANT)
 
 eco-pair: eco-views pair-gds
-	$(call eco_stage,pair,$(PAIR_RESULTS)/6_final.odb $(PAIR_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds \
+	$(call eco_stage,pair,eco/pair_release.tcl $(PAIR_RESULTS)/6_final.odb $(PAIR_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds \
 	  $(ECO_HANDOFF)/dpin_adapter.lef,$(PAIR_ECO_RESULTS)/6_final.gds,\
-	  rm -rf $(PAIR_ECO_RESULTS) $(PAIR_ECO_VIEWS) && mkdir -p $(PAIR_ECO_RESULTS) $(PAIR_ECO_VIEWS) \
+	  rm -rf $(PAIR_ECO_RESULTS) $(PAIR_ECO_VIEWS) \
+	  && mkdir -p $(PAIR_ECO_RESULTS) $(PAIR_ECO_VIEWS) $(PAIR_HOME)/logs/asap7/dpin_pair/$(ECO_VARIANT) \
 	  && cp $(ECO_HANDOFF)/dpin_adapter_ss.lib $(PAIR_ECO_VIEWS)/dpin_adapter_slow.lib \
 	  && cp $(ECO_HANDOFF)/dpin_adapter_tt.lib $(PAIR_ECO_VIEWS)/dpin_adapter_typical.lib \
 	  && cp $(ECO_HANDOFF)/dpin_adapter_ff.lib $(PAIR_ECO_VIEWS)/dpin_adapter_fast.lib \
 	  && cp $(ECO_HANDOFF)/dpin_adapter.lef $(PAIR_ECO_VIEWS)/dpin_adapter.lef \
 	  && cmp $(PAIR_VIEWS)/dpin_adapter.lef $(PAIR_ECO_VIEWS)/dpin_adapter.lef \
-	  && for file in 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef 1_2_yosys.v; do \
+	  && for file in 6_final.def 6_final.v 6_final.sdc 6_final.spef 1_2_yosys.v; do \
 	       cp $(PAIR_RESULTS)/$$file $(PAIR_ECO_RESULTS)/ || exit 1; \
 	     done \
+	  && DPIN_PAIR_INPUT=$(PAIR_RESULTS)/6_final.odb DPIN_PAIR_OUTPUT=$(PAIR_ECO_RESULTS)/6_final.odb \
+	     DPIN_RELEASE=1.1 openroad -no_init -no_splash -exit eco/pair_release.tcl \
+	     | tee $(PAIR_HOME)/logs/asap7/dpin_pair/$(ECO_VARIANT)/6_release.log \
+	  && grep -q '^pair release: 1.1 written' $(PAIR_HOME)/logs/asap7/dpin_pair/$(ECO_VARIANT)/6_release.log \
 	  && $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/$(PAIR_FLOW)/config.mk \
 	       WORK_HOME=$(PAIR_HOME) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(PAIR_CORES) \
 	       DONT_USE_CELLS="$(DONT_USE)" DPIN_VIEWS=$(PAIR_ECO_VIEWS) DPIN_BLOCK_RESULTS=$(ECO_RESULTS) do-gds,$(ECO_STAMPS)/views)

@@ -17,13 +17,13 @@ gds   = "$results/6_final.gds"
 # ECO goals
 # ----------------------------------------------------------------------------
 
-# Set before the run from the change and the routing method (see the ECO run
-# record): 1,052 cells of the changed cone and 514 dead ones, room for 248
-# repair buffers, no start cell moved, and every signal net routed again
-# from its kept guide.
+# Set before the routed run from the change and the routing method (see the
+# ECO run record): 1,131 cells of the change and 514 dead ones, room for 319
+# hold buffers, no start cell moved, and every signal net routed again from
+# its kept guide.
 [[goal]]
 figure = "cells_added"
-max    = 1300
+max    = 1450
 
 [[goal]]
 figure = "cells_removed"
