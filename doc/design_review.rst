@@ -361,3 +361,30 @@ E-5   medium   The top's macro entry takes one Liberty  One view per corner hold
                either unread or replace the functional  copies at their ``scan_clk`` pins.       (``runs/views_both_modes.rst``)
                arcs.
 ===== ======== ======================================== ======================================== ===========================
+
+6. State after the 1.1 runs
+===========================
+
+The state of each case is given below, from the ECO run eco-2 and its top
+pair-eco-2, both built in the working tree from the files of commit
+b8c2059.
+
+===== ============================================================ ========
+Case  Figure or result                                             State
+===== ============================================================ ========
+CNT-1 ``packet_count`` passes on 1.1 and fails on 1.0; the proof   closed
+      of the 32-bit saturation passes and fails on 1.0 and on two
+      mutated copies (``runs/eco_counter_test.rst``)
+E-1   the 1.1 top reads the patched copy, the 1.1 views and GDS;   closed
+      its ``levels`` check passes on eco-2's run
+E-2   extraction writes only the SPEF; the incremental route of    closed,
+      the open nets stopped four times on DRT-1231, so the block   routed
+      is routed from its kept guides (``runs/eco_1_1.rst``,       from the
+      section 4); 0 markers, DRC and LVS pass                      guides
+E-3   both 1.1 configurations ran in full with ``--record``        closed
+E-4   ``frozen`` passes with an except of 128 counters, 17 read    closed
+      data bits, 13 chain registers and 514 removed cells
+E-5   one view per corner with both modes; the top's shift timing  closed
+      of the copies' scan inputs reads within 18 ps of flat timing
+      (``runs/views_both_modes.rst``)
+===== ============================================================ ========

@@ -92,7 +92,7 @@ def main():
     # Key and title
     labels = canvas.layer(0x000000, dither=0)
     key = [("added", "ADDED CELLS (%d)"), ("changed", "CHANGED CNT_PKT REGISTERS (%d)"),
-           ("chained", "SCAN INPUT FROM A NEW REGISTER (%d)"), ("repair", "REPAIR BUFFERS (%d)"),
+           ("chained", "SCAN INPUT FROM A NEW REGISTER (%d)"), ("repair", "HOLD BUFFERS (%d)"),
            ("removed", "REMOVED CELLS, 1.0 PLACE (%d)")]
     x = die.left
     y = die.bottom - 2.0 * text_height

@@ -35,6 +35,8 @@ full-7    cd4ba0f       6_final, GDS     +75.0     0      +7.2     0         0  
 full-8    d57aec7       6_final, GDS     +10.8     0      +20.3    0         0     7,841      58,628
 full-9    4f6d3e2       6_final, GDS     +72.7     0      +19.2    0         0     7,550      55,778
 full-10   2044256       6_final, GDS     +72.7     0      +19.2    0         0     7,550      55,778
+eco-1     2429536       6_final, GDS     +55.0     0      +16.8    0         0     7,635      56,461
+eco-2     b8c2059       6_final, GDS     +10.2     0      +16.9    0         0     7,647      56,589
 ========= ============= ================ ========= ====== ======== ========= ===== ========== ======
 
 Cells of synth-1 are all standard cells of the netlist. Cells of place-4
@@ -83,6 +85,12 @@ limit, and pair-7 from commit 2044256, with the leaf move of
 ``make signoff`` in a clean checkout of 2044256 (``make_signoff.rst``).
 The timing of full-9 and full-10 is sign-off's.
 
+Eco-1 and eco-2 are the release 1.1 ECO on full-10's routed database,
+built in the working tree in the flow variant ``eco_1_1`` (``eco_1_1.rst``).
+Eco-1 failed sign-off on slew, and eco-2 adds the tap buffers and the slew
+repair of the new nets. Their timing is the final report's, one corner a
+session.
+
 2. Records
 ==========
 
@@ -108,6 +116,9 @@ The runs that decided something are described in these records:
 * ``make_signoff.rst``: the clean ``make signoff`` runs (full-8 and pair-5, full-10 and pair-8).
 * ``hold_cells.rst``: the shift-mode hold margin and the repair line of 9,000 cells (full-8, full-9).
 * ``eco_stage.rst``: the scripted ECO stage on the routed block and the cause of the first attempt's failure (full-6).
+* ``eco_1_1.rst``: the release 1.1 functional ECO, its goals and the incremental route that was tried (eco-1, eco-2).
+* ``eco_counter_test.rst``: the bench run and the proof of the 32-bit CNT_PKT, and the mutants of 1.1.
+* ``views_both_modes.rst``: one Liberty per corner with both modes' arcs, against flat timing.
 
 The layout of the latest placement is in ``placed.png``. The routed block,
 its clock tree and the routed top are drawn in ``routed.png``,

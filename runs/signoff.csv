@@ -16,19 +16,19 @@ dpin_adapter,timed_endpoints,32008
 dpin_adapter,wire_length_um,359321
 dpin_adapter_1_1,bench_in_bytes_per_cycle,16
 dpin_adapter_1_1,bench_out_bytes_per_cycle,16
-dpin_adapter_1_1,cell_area_um2,7634.93
+dpin_adapter_1_1,cell_area_um2,7646.45
 dpin_adapter_1_1,core_area_um2,19906.1
 dpin_adapter_1_1,die_area_um2,21195.4
 dpin_adapter_1_1,excepted_endpoints,164
 dpin_adapter_1_1,exceptions,16
-dpin_adapter_1_1,hold_slack_ns,0.016809
+dpin_adapter_1_1,hold_slack_ns,0.016891
 dpin_adapter_1_1,max_delays_ns,0.943
 dpin_adapter_1_1,period_ns,0.943
-dpin_adapter_1_1,power_mw,115.834
-dpin_adapter_1_1,setup_slack_ns,0.055026
+dpin_adapter_1_1,power_mw,115.838
+dpin_adapter_1_1,setup_slack_ns,0.010201
 dpin_adapter_1_1,synth_cells,51873
 dpin_adapter_1_1,timed_endpoints,32264
-dpin_adapter_1_1,wire_length_um,373117
+dpin_adapter_1_1,wire_length_um,374287
 dpin_pair,bench_in_bytes_per_cycle,16
 dpin_pair,bench_out_bytes_per_cycle,16
 dpin_pair,cell_area_um2,597.197
@@ -56,8 +56,8 @@ dpin_pair_1_1,hold_slack_ns,0.014369
 dpin_pair_1_1,max_delays_ns,0.943
 dpin_pair_1_1,multicycles,3
 dpin_pair_1_1,period_ns,0.943
-dpin_pair_1_1,power_mw,233.36
-dpin_pair_1_1,setup_slack_ns,0.069593
+dpin_pair_1_1,power_mw,233.368
+dpin_pair_1_1,setup_slack_ns,0.069592
 dpin_pair_1_1,synth_cells,3591
 dpin_pair_1_1,timed_endpoints,4302
 dpin_pair_1_1,wire_length_um,32922.3

@@ -9,6 +9,11 @@ the hard block `dpin_adapter` (ASAP7, `core_clk` at 1.06 GHz, 16
 register-file macros, six regional clock gates), which the top level
 `dpin_pair` places twice.
 
+Release 1.1 widens the per-stream packet counter CNT_PKT to 32 bits and
+sets ID to `32'h4450_0101`. It is built as an ECO on the routed block of
+release 1.0: the 1.0 RTL and flow scripts stay as they are, and `eco/`
+holds the RTL, model and bench patches and the ECO stage.
+
 ![dpin_adapter, routed, M2 to M7, regions and macros labelled (run full-10, drawn by flow/dpin_adapter/routed_image.py)](runs/routed_small.png)
 
 ## Test command
@@ -21,12 +26,13 @@ make test
 command. It lints the RTL, runs the testbench, takes `dpin_adapter` through
 global placement, holds the placed block to the floorplan and scan rules,
 and runs the sign-off tool on both levels: `lock`, `design`, `bench`,
-`coverage` and `mutants`, and `--early` on the placed block and on the
-top's synthesized netlist.
+`coverage` and `mutants` of 1.0, `lock`, `design` and `bench` of 1.1 on the
+patched copy, the proof of the 32-bit counter, and `--early` on the placed
+block and on the top's synthesized netlist.
 
-In a clean clone of commit 2044256, with an empty HOME, the command passed
-all six steps in 28 minutes on this machine, while the clean `make
-signoff` below ran beside it.
+In a clean clone of commit 2429536, with an empty HOME and four threads,
+the command passed all ten steps in 42 minutes on this machine, while ECO
+runs used eight threads beside it.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, with the
 ECO stage, runs the full sign-off of each level, the measurement scripts
@@ -38,6 +44,38 @@ full-10: its
 clock table by region and gated share are in `doc/handoff/clock_table.rst`,
 its pin map in `doc/handoff/pin_map.rst`, and its contents and checksums
 in `doc/release_notes.rst`.
+
+## Release 1.1
+
+The ECO stage (`make eco-final`, `runs/eco_1_1.rst`) synthesizes the
+patched copy with the 1.0 script, finds the 81 register inputs and outputs
+of `u_register_file` whose function changed by SAT, copies their cones and
+the 64 new CNT_PKT registers into full-10's routed database, and repairs,
+routes and fills it. The new registers join the scan chains after their low
+bits and take their clock from the same leaves. The 1.1 top is the 1.0 top's
+layout with the 1.1 block's views and GDS. Its views hold both modes' arcs,
+so the top times the copies in shift mode at their `scan_clk` pins
+(`runs/views_both_modes.rst`).
+
+The table gives the targets of 1.1 against run eco-2, built in the working
+tree from the files of commit b8c2059, and its top, pair-eco-2. The ECO's
+own goals were set before the run from the size of the change.
+
+| Target | Limit | Measured | Run | Status |
+|---|---|---|---|---|
+| Block sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | eco-2 | met |
+| Cells added / removed / moved | at most 1,450 / 514 / 0 | 1,325 / 514 / 0, 0 resized | sign-off `goals`, eco-2 | met |
+| Nets rerouted | at most 58,000 (every signal net) | 28,221 | sign-off `goals`, eco-2 | met |
+| Routed setup, `func`, SS / hold, FF | no miss | +10.2 ps / +16.9 ps (estimate) | sign-off, eco-2 | met |
+| Insertion delay / skew, `core_clk`, SS | at most 350 / 80 ps | 308.6 / 47.8 ps | `scripts/clock_table`, eco-2 | met, 32.2 ps margin |
+| Insertion delay, `cfg_clk` / `rx_clk`, SS | at most 420 / 350 ps | 326.0 / 155.3 ps | `scripts/clock_table`, eco-2 | met |
+| `core_clk` flops behind a regional gate | at least 85% | 99.76% (6,187 of 6,202) | `scripts/gating_share`, eco-2 | met |
+| SLVT share of cells | at most 32% | 24.30% of 56,589 | `scripts/vt_mix`, eco-2 | met |
+| Clock, hold and repair cells, block | at most 9,000 | 8,991 | `scripts/macro_hold`, eco-2 | met, 9 to spare |
+| Static IR drop in the block | at most 1.3% | 1.03% | sign-off `ir`, eco-2 | met |
+| Scan chains flushed, four-state reset, latency | every chain, none unknown, 9 cycles | 20 of 20, none, 7 | measurement scripts, eco-2 | met |
+| CNT_PKT across 16 bits; 32-bit saturation | the bench run and the proof pass | `packet_count` passes and fails on 1.0; proof passes | bench, `scripts/packet_count_proof.sh` | met |
+| Top sign-off | SIGNOFF PASS | see the status below | pair-eco-2 | open |
 
 ## Tools
 
