@@ -16,6 +16,7 @@ below.
 Version Commit  Block run
 ======= ======= =========
 1.0     2044256 full-10
+1.1     ed34a13 eco-2
 ======= ======= =========
 
 .. end release
@@ -40,7 +41,26 @@ and Registers, section 5).
 2.2 ECO against its goals
 -------------------------
 
-ECO_FIGURES
+The ECO ran on the routed database of run full-10 as run eco-2, and its
+goals were set before that run from the size of the change and the routing
+method (ECO run record, section 3). The figures are sign-off's ``frozen``
+figures of eco-2, whose ``frozen`` and ``goals`` checks pass.
+
+============== ======= =======
+Figure         Goal    eco-2
+============== ======= =======
+cells_added    1,450   1,325
+cells_removed  514     514
+cells_moved    0       0
+cells_resized  none    0
+nets_rerouted  58,000  28,221
+============== ======= =======
+
+Both levels of 1.1 ended SIGNOFF PASS on eco-2 and its top pair-eco-2,
+built in the working tree from the files of commit b8c2059, and flat timing
+passed in both modes at SS and FF. Setup at SS is +10.2 ps, against
++72.7 ps in 1.0, on a path through a tap buffer of the change (ECO run
+record, section 6).
 
 2.3 Contents
 ------------
@@ -50,6 +70,25 @@ The package is built by ``make handoff VERSION=1.1`` under
 layout and of the netlist.
 
 .. begin contents 1.1
+
+========================== =========================== ====================================================================
+File                       Contents                    SHA-256
+========================== =========================== ====================================================================
+``clock_table.rst``        clock table
+``dpin_adapter.gds``       layout                      ``26fdafe667d84b7243a06833853036d832a810a5b7a2688bf08acb2d388ef276``
+``dpin_adapter.lef``       abstract
+``dpin_adapter.v``         routed netlist              ``962cb0fe6b02756d160ed47abe8edb2da09b4c593bf6fb6104adab7f3ed81f4f``
+``dpin_adapter_ff.lib``    timing model, FF corner
+``dpin_adapter_ff.spef``   parasitics, FF corner
+``dpin_adapter_func.sdc``  constraints, mode ``func``
+``dpin_adapter_shift.sdc`` constraints, mode ``shift``
+``dpin_adapter_ss.lib``    timing model, SS corner
+``dpin_adapter_ss.spef``   parasitics, SS corner
+``dpin_adapter_tt.lib``    timing model, TT corner
+``dpin_adapter_tt.spef``   parasitics, TT corner
+``integration.rst``        integration notes
+``pin_map.rst``            pin map
+========================== =========================== ====================================================================
 
 .. end contents 1.1
 
@@ -63,6 +102,8 @@ their ``scan_clk`` pins and must hold ``scan_clk`` at 0 in functional mode
 -----------------
 
 .. begin pending 1.1
+
+No item is pending.
 
 .. end pending 1.1
 

@@ -160,3 +160,71 @@ in the change session (section 2).
 
 6. Run eco-2
 ============
+
+Run eco-2 (commit b8c2059) was built in the working tree on full-10's
+database. The repair sessions found the following, each on the SPEF of an
+extraction session of its own.
+
+================ ========================= ========================= ======================
+Session          Before                    After                     Repair
+================ ========================= ========================= ======================
+``shift``, SS    hold +26.6 ps             unchanged                 none
+``shift``, FF    hold +6.5 ps              hold +20.0 ps             194 hold buffers
+``func``, FF     hold +8.8 ps              unchanged                 none
+``func``, SS     setup +83.3 ps            unchanged                 none
+================ ========================= ========================= ======================
+
+The ``shift`` session at FF repairs every endpoint below 20 ps, so its 194
+buffers fall on 197 endpoints across the block, most of them scan inputs
+that 1.0 left between 10 and 20 ps. The route session then found 57,873
+signal nets, 1,798 of them without wires, and routed every signal net in
+30.8 minutes on eight threads with 0 markers.
+
+Sign-off passed at both levels. The block's figures are listed below
+against full-10.
+
+================================ ============== ==============
+Figure                           full-10 (1.0)  eco-2 (1.1)
+================================ ============== ==============
+verdict                          PASS, 29       PASS, 29
+setup, ``func``, SS              +72.7 ps       +10.2 ps
+hold, ``func``, FF               +19.2 ps       +16.9 ps
+cells placed                     55,778         56,589
+cell area                        7,550 um2      7,646 um2
+static IR drop, VDD / VSS        0.94% / 1.03%  1.03% (worst)
+cells added / removed / moved    n/a            1,325 / 514 / 0
+nets rerouted                    n/a            28,221
+================================ ============== ==============
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  goals        7 of 7 items passed
+   SIGNOFF PASS dpin_adapter_1_1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The setup margin fell from +72.7 ps to +10.2 ps. The worst path runs from
+the core reset synchronizer through an old decode gate into
+``eco_tap_13``, a BUFx2 that drives 32 new loads with 151 ps of slew, to
+``packet_count_q[1][29]``, whose clock arrives 42 ps before the launch
+clock. The change session sizes every tap as a BUFx2 and repairs only slew
+and capacitance, and the repair sessions saw the new nets as pin loads, so
+no step sized the tap for timing. Sizing the taps by their load would win
+back most of the margin, and was not tried. Nets rerouted counts 28,221 of
+the 57,873 signal nets: the route from the kept guides gave the other nets
+the same wires as in 1.0.
+
+The top, pair-eco-2, is the 1.0 top's database with a release mark, the
+1.1 views and the 1.1 block's GDS. It ended SIGNOFF PASS with 30 checks,
+``frozen`` with 18 items and ``levels`` among them, and flat timing passed
+in both modes at SS and FF on the two levels' sign-off netlists (``func``
+setup +10.2 ps at SS, hold +14.4 ps at FF).
+
+7. Unchecked
+============
+
+The incremental route was not tried beyond the four attempts of section 4.
+The ECO's scripts are copies of the 1.0 flow's ``eco.tcl``, ``eco_route.tcl``
+and ``views.tcl`` with their changes, because the 1.0 scripts stay as they
+are. Eco-1 and eco-2 were built in the working tree, and the clean ``make
+signoff`` is recorded in ``make_signoff.rst``.
+

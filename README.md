@@ -34,16 +34,20 @@ In a clean clone of commit 2429536, with an empty HOME and four threads,
 the command passed all ten steps in 42 minutes on this machine, while ECO
 runs used eight threads beside it.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, with the
-ECO stage, runs the full sign-off of each level, the measurement scripts
-and the flat timing script. It was run as one command (`make -k -j3
+`make signoff` rebuilds both levels of 1.0 from a clean checkout to GDS,
+with the timing ECO stage, runs the 1.1 functional ECO on the 1.0 block,
+and runs the full sign-off of each level of both releases, the measurement
+scripts, the proof of the 32-bit counter and the flat timing script. For
+1.0 alone it was run as one command (`make -k -j3
 signoff`) in a clean clone of 2044256 with an empty build folder, in 1
-hour 54 minutes (`runs/make_signoff.rst`). `make handoff RUN=NAME` then
-builds the hand-off package under `build/handoff`. It was built from
+hour 54 minutes (`runs/make_signoff.rst`). `make handoff VERSION=1.0 RUN=NAME` then
+builds the 1.0 hand-off package under `build/handoff`, and `VERSION=1.1`
+the 1.1 package from the ECO's database. The 1.0 package was built from
 full-10: its
 clock table by region and gated share are in `doc/handoff/clock_table.rst`,
 its pin map in `doc/handoff/pin_map.rst`, and its contents and checksums
-in `doc/release_notes.rst`.
+in `doc/release_notes.rst`. The 1.1 package was built from eco-2, with its
+clock table and pin map in `doc/handoff/1.1/`.
 
 ## Release 1.1
 
@@ -75,7 +79,8 @@ own goals were set before the run from the size of the change.
 | Static IR drop in the block | at most 1.3% | 1.03% | sign-off `ir`, eco-2 | met |
 | Scan chains flushed, four-state reset, latency | every chain, none unknown, 9 cycles | 20 of 20, none, 7 | measurement scripts, eco-2 | met |
 | CNT_PKT across 16 bits; 32-bit saturation | the bench run and the proof pass | `packet_count` passes and fails on 1.0; proof passes | bench, `scripts/packet_count_proof.sh` | met |
-| Top sign-off | SIGNOFF PASS | see the status below | pair-eco-2 | open |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, `frozen` and `levels` included | pair-eco-2 | met |
+| Flat setup / hold, both modes | no miss, no unconstrained endpoint | +10.2 ps (SS) / +14.4 ps (FF), both modes pass | `scripts/flat_timing`, eco-2 and pair-eco-2 | met |
 
 ## Tools
 
@@ -130,6 +135,28 @@ block with 4 streams holds 47,555 cells (place-v2), the nearest to the
 
 ## Status
 
+Release 1.1 is signed off on the working tree's runs only. Run eco-2 ended
+`SIGNOFF PASS dpin_adapter_1_1: 29 passed` and its top pair-eco-2 `SIGNOFF
+PASS dpin_pair_1_1: 30 passed`, every measurement script passed on eco-2,
+flat timing passed, and `make handoff VERSION=1.1 RUN=eco-2` built the
+package listed in `doc/release_notes.rst`. Both 1.1 configurations ran in
+full with `--record`. The one clean `make signoff` that 1.1 needs did not
+finish within this work (`runs/make_signoff.rst`), so 1.1 is not signed off
+by a clean run. Open for 1.1:
+
+- The clean `make signoff` of commit ed34a13 or later, with 1.0 and 1.1 at
+  both levels.
+- Setup at SS fell to +10.2 ps on a path through a BUFx2 tap of the change
+  (`runs/eco_1_1.rst`, section 6). Sizing the taps was not tried.
+- The repair line is met with 9 cells to spare (8,991 of 9,000), because
+  the ECO's shift-mode session at FF added 194 hold buffers across the
+  block.
+- The incremental route of the ECO's nets stopped on DRT-1231 four times,
+  so the block was routed again from its kept guides (28,221 nets changed
+  their wires).
+
+Release 1.0:
+
 Both levels are signed off. The one `make signoff` from a clean checkout
 of 2044256 ended `SIGNOFF PASS dpin_adapter: 29 passed` and `SIGNOFF PASS
 dpin_pair: 30 passed`, every measurement script passed, and flat timing
@@ -152,8 +179,9 @@ between the two `cfg_phase` registers (`runs/pair_regions.rst`).
 
 Open:
 
-- The views give the top no `scan_clk` arcs of their own, so the top's
-  shift-mode timing of the copies rests on flat timing.
+- The 1.0 views give the top no `scan_clk` arcs of their own, so the top's
+  shift-mode timing of the copies rests on flat timing. The 1.1 views carry
+  them (`runs/views_both_modes.rst`).
 - The views read AXI input hold 4 to 7 ps better than flat timing, which
   drops the block's side of each boundary net. Both pass with over 60 ps.
 - The repair line is met with 192 cells to spare.
