@@ -58,7 +58,9 @@ nets_rerouted  58,000  28,221
 
 Both levels of 1.1 ended SIGNOFF PASS on eco-2 and its top pair-eco-2,
 built in the working tree from the files of commit b8c2059, and flat timing
-passed in both modes at SS and FF. Setup at SS is +10.2 ps, against
+passed in both modes at SS and FF. ``signoff run --release`` then passed on
+both 1.1 configurations on the same builds. No clean ``make signoff`` of
+1.1 has finished yet, so this release rests on the working tree's runs. Setup at SS is +10.2 ps, against
 +72.7 ps in 1.0, on a path through a tap buffer of the change (ECO run
 record, section 6).
 

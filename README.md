@@ -61,6 +61,10 @@ layout with the 1.1 block's views and GDS. Its views hold both modes' arcs,
 so the top times the copies in shift mode at their `scan_clk` pins
 (`runs/views_both_modes.rst`).
 
+The ECO's cells are marked on the layout in `runs/eco_cells.png`, and the
+worst paths of each mode and corner are in `runs/paths_dpin_adapter_1_1.rst`
+and `runs/paths_dpin_pair_1_1.rst`.
+
 The table gives the targets of 1.1 against run eco-2, built in the working
 tree from the files of commit b8c2059, and its top, pair-eco-2. The ECO's
 own goals were set before the run from the size of the change.
@@ -140,7 +144,9 @@ Release 1.1 is signed off on the working tree's runs only. Run eco-2 ended
 PASS dpin_pair_1_1: 30 passed`, every measurement script passed on eco-2,
 flat timing passed, and `make handoff VERSION=1.1 RUN=eco-2` built the
 package listed in `doc/release_notes.rst`. Both 1.1 configurations ran in
-full with `--record`. The one clean `make signoff` that 1.1 needs did not
+full with `--record`, and `signoff run --release` then passed on both
+(`SIGNOFF PASS dpin_adapter_1_1: 30 passed`, `SIGNOFF PASS dpin_pair_1_1:
+31 passed`). The one clean `make signoff` that 1.1 needs did not
 finish within this work (`runs/make_signoff.rst`), so 1.1 is not signed off
 by a clean run. Open for 1.1:
 
