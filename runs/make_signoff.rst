@@ -2,8 +2,48 @@
 ``make signoff`` from clean checkouts
 ====================================
 
-1. Run
-======
+1. Release 1.1 run (not finished)
+=================================
+
+Commit b8c2059 was cloned into an empty folder at 07:20, its ``build``
+linked to an empty folder under ``/var/cache``, and ``make -k -j3 signoff``
+was started once. Its ``runs/signoff.csv`` held the 1.1 figures of run
+eco-1, which eco-2 would have failed by 44.8 ps of setup in ``record``. At
+08:41, before any 1.1 sign-off had started, the clone was moved to commit
+ed34a13, which differs from b8c2059 only in ``runs/signoff.csv`` and in
+documents (README, design review, run records, the ECO picture and its
+script), none of them an input of a stage. The run was still going when
+this work stopped, and the stop ended it. The lines below are from its log
+up to that point.
+
+.. code-block:: text
+
+   SIGNOFF PASS dpin_adapter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   measure: every script passed
+   netlist_change: u_register_file: 1336 endpoints compared, 81 differ in function, 128 new
+   frozen_except: 128 counters, 17 read data bits, 13 chain successors, 514 removed cells
+   [INFO RSZ-0046] Found 197 endpoints with hold violations.
+   [INFO DRT-0199]   Number of violations = 21837.
+   [INFO DRT-0199]   Number of violations = 3614.
+   eco route: 0 DRC markers
+   SIGNOFF PASS dpin_pair: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat timing: pass (summary in build/flat_timing/summary.txt)
+
+Release 1.0 signed off again: the block (run full-11) ended SIGNOFF PASS
+with the figures of full-10 (setup +72.9 ps and hold +44.1 ps at SS, hold
++19.2 ps at FF in the final report), and every measurement script passed.
+The top (run pair-9) ended SIGNOFF PASS with 30 checks, and flat timing of
+1.0 passed. The ECO stage
+reproduced eco-2 as far as it ran: the same changed endpoints, the same
+frozen table (its ``cmp`` against the committed copy passed), the same 197
+hold endpoints at FF in shift mode, the same violation counts in the route
+iterations, and 0 markers. When the work stopped, the ECO's final stage was
+running, and the 1.1 views, the 1.1 sign-off of both levels, the flat
+timing of 1.1 and the measurement scripts on 1.1 had not run. 1.1 is
+therefore not signed off by a clean run.
+
+2. Release 1.0 run
+==================
 
 Commit 2044256 was cloned into an empty folder, its ``build`` linked to an
 empty folder under ``/var/cache``, and ``make -k -j3 signoff`` was run once
@@ -44,7 +84,7 @@ above are the same as full-9's, of the 95 figures of the block's report
 only the simulation's run time differs, and the same holds for the top's
 report against pair-7 and for the flat timing summary.
 
-2. Release bars
+3. Release bars
 ===============
 
 ``signoff run --release`` was run afterwards on each level in the same
@@ -55,7 +95,7 @@ checkout, each with an ``--out`` of its own, on the builds of this run.
    SIGNOFF PASS dpin_adapter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS dpin_pair: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-3. Checks run afterwards
+4. Checks run afterwards
 ========================
 
 ``make measure-cases``, ``make flat-timing-cases`` and ``make handoff
@@ -68,7 +108,7 @@ targets are not part of ``make signoff``.
 pair-7. A full run of each level with ``--record`` in the same checkout
 afterwards wrote the same file, byte for byte.
 
-4. Earlier run, full-8 and pair-5
+5. Earlier run, full-8 and pair-5
 =================================
 
 Commit d57aec7 was cloned into an empty folder, its ``build`` linked to an
@@ -107,7 +147,7 @@ hold at FF at +8.7 ps, under the 10 ps that shift endpoints keep, so the
 shift session at FF repaired 20 nets and the route session routed every
 signal net again, with 0 markers in 23 minutes.
 
-5. What failed in full-8 and pair-5
+6. What failed in full-8 and pair-5
 ===================================
 
 The block's sign-off failed on its ``record`` check alone: its setup slack
@@ -124,7 +164,7 @@ plan's repair line of 9,000, where full-7 added 8,545. The same shift-mode
 hold margin accounts for the difference (58,628 cells placed against
 55,515). Every other measurement script passed.
 
-6. Not run in full-8 and pair-5
+7. Not run in full-8 and pair-5
 ===============================
 
 ``make measure-cases``, ``make flat-timing-cases`` and ``make

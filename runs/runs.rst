@@ -35,6 +35,7 @@ full-7    cd4ba0f       6_final, GDS     +75.0     0      +7.2     0         0  
 full-8    d57aec7       6_final, GDS     +10.8     0      +20.3    0         0     7,841      58,628
 full-9    4f6d3e2       6_final, GDS     +72.7     0      +19.2    0         0     7,550      55,778
 full-10   2044256       6_final, GDS     +72.7     0      +19.2    0         0     7,550      55,778
+full-11   b8c2059       6_final, GDS     +72.7     0      +19.2    0         0     7,550      55,778
 eco-1     2429536       6_final, GDS     +55.0     0      +16.8    0         0     7,635      56,461
 eco-2     b8c2059       6_final, GDS     +10.2     0      +16.9    0         0     7,647      56,589
 ========= ============= ================ ========= ====== ======== ========= ===== ========== ======
@@ -84,6 +85,11 @@ limit, and pair-7 from commit 2044256, with the leaf move of
 ``pair_regions.rst`` section 5. Full-10 and pair-8 were built by one
 ``make signoff`` in a clean checkout of 2044256 (``make_signoff.rst``).
 The timing of full-9 and full-10 is sign-off's.
+
+Full-11 and pair-9 are the 1.0 builds of the clean ``make signoff`` of
+b8c2059 (``make_signoff.rst``, section 1), whose 1.1 part had not finished
+when the work stopped. Both ended SIGNOFF PASS with the figures of full-10
+and pair-8.
 
 Eco-1 and eco-2 are the release 1.1 ECO on full-10's routed database,
 built in the working tree in the flow variant ``eco_1_1`` (``eco_1_1.rst``).

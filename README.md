@@ -85,6 +85,7 @@ own goals were set before the run from the size of the change.
 | CNT_PKT across 16 bits; 32-bit saturation | the bench run and the proof pass | `packet_count` passes and fails on 1.0; proof passes | bench, `scripts/packet_count_proof.sh` | met |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, `frozen` and `levels` included | pair-eco-2 | met |
 | Flat setup / hold, both modes | no miss, no unconstrained endpoint | +10.2 ps (SS) / +14.4 ps (FF), both modes pass | `scripts/flat_timing`, eco-2 and pair-eco-2 | met |
+| One clean `make signoff` with 1.1 | SIGNOFF PASS at both levels of both releases | 1.0 passed again; the 1.1 part had not run when the work stopped | clean run of b8c2059 (`runs/make_signoff.rst`) | open |
 
 ## Tools
 
@@ -146,9 +147,12 @@ flat timing passed, and `make handoff VERSION=1.1 RUN=eco-2` built the
 package listed in `doc/release_notes.rst`. Both 1.1 configurations ran in
 full with `--record`, and `signoff run --release` then passed on both
 (`SIGNOFF PASS dpin_adapter_1_1: 30 passed`, `SIGNOFF PASS dpin_pair_1_1:
-31 passed`). The one clean `make signoff` that 1.1 needs did not
-finish within this work (`runs/make_signoff.rst`), so 1.1 is not signed off
-by a clean run. Open for 1.1:
+31 passed`). The one clean `make signoff` that 1.1 needs was started on
+commit b8c2059 and had not finished when this work stopped
+(`runs/make_signoff.rst`, section 1). In it, 1.0 signed off again at both
+levels (full-11 and pair-9, SIGNOFF PASS with full-10's and pair-8's
+figures), and the ECO stage reproduced eco-2 up to its final report. 1.1 is
+therefore not signed off by a clean run. Open for 1.1:
 
 - The clean `make signoff` of commit ed34a13 or later, with 1.0 and 1.1 at
   both levels.
