@@ -37,10 +37,10 @@ The top (run pair-9) ended SIGNOFF PASS with 30 checks, and flat timing of
 reproduced eco-2 as far as it ran: the same changed endpoints, the same
 frozen table (its ``cmp`` against the committed copy passed), the same 197
 hold endpoints at FF in shift mode, the same violation counts in the route
-iterations, and 0 markers. When the work stopped, the ECO's final stage was
-running, and the 1.1 views, the 1.1 sign-off of both levels, the flat
-timing of 1.1 and the measurement scripts on 1.1 had not run. 1.1 is
-therefore not signed off by a clean run.
+iterations, and 0 markers. When the work stopped, the 1.1 views were being
+written and the block's 1.1 sign-off had started, while the top's 1.1
+sign-off and the flat timing of 1.1 had not. 1.1 is therefore not signed
+off by a clean run.
 
 2. Release 1.0 run
 ==================

@@ -87,8 +87,8 @@ limit, and pair-7 from commit 2044256, with the leaf move of
 The timing of full-9 and full-10 is sign-off's.
 
 Full-11 and pair-9 are the 1.0 builds of the clean ``make signoff`` of
-b8c2059 (``make_signoff.rst``, section 1), whose 1.1 part had not finished
-when the work stopped. Both ended SIGNOFF PASS with the figures of full-10
+b8c2059 (``make_signoff.rst``, section 1), whose 1.1 sign-off had not
+finished when the work stopped. Both ended SIGNOFF PASS with the figures of full-10
 and pair-8.
 
 Eco-1 and eco-2 are the release 1.1 ECO on full-10's routed database,

@@ -85,7 +85,7 @@ own goals were set before the run from the size of the change.
 | CNT_PKT across 16 bits; 32-bit saturation | the bench run and the proof pass | `packet_count` passes and fails on 1.0; proof passes | bench, `scripts/packet_count_proof.sh` | met |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, `frozen` and `levels` included | pair-eco-2 | met |
 | Flat setup / hold, both modes | no miss, no unconstrained endpoint | +10.2 ps (SS) / +14.4 ps (FF), both modes pass | `scripts/flat_timing`, eco-2 and pair-eco-2 | met |
-| One clean `make signoff` with 1.1 | SIGNOFF PASS at both levels of both releases | 1.0 passed again; the 1.1 part had not run when the work stopped | clean run of b8c2059 (`runs/make_signoff.rst`) | open |
+| One clean `make signoff` with 1.1 | SIGNOFF PASS at both levels of both releases | 1.0 passed again; the 1.1 sign-off had started but not finished when the work stopped | clean run of b8c2059 (`runs/make_signoff.rst`) | open |
 
 ## Tools
 
@@ -151,8 +151,9 @@ full with `--record`, and `signoff run --release` then passed on both
 commit b8c2059 and had not finished when this work stopped
 (`runs/make_signoff.rst`, section 1). In it, 1.0 signed off again at both
 levels (full-11 and pair-9, SIGNOFF PASS with full-10's and pair-8's
-figures), and the ECO stage reproduced eco-2 up to its final report. 1.1 is
-therefore not signed off by a clean run. Open for 1.1:
+figures), and the ECO stage reproduced eco-2 through its route. The block's
+1.1 sign-off had started and the top's had not. 1.1 is therefore not signed
+off by a clean run. Open for 1.1:
 
 - The clean `make signoff` of commit ed34a13 or later, with 1.0 and 1.1 at
   both levels.
