@@ -12,26 +12,20 @@ mkdir -p build/ci
 # Steps
 # ----------------------------------------------------------------------------
 
-passed=0
-failed=0
-failed_steps=()
-
+# Each lane runs its steps in order and writes one line per step to its
+# status file. The lanes run side by side: the flow to placement is mostly
+# single-threaded, and the sign-off runs of function take about as long.
 step() {
-  local name=$1
-  shift
+  local lane=$1
+  local name=$2
+  shift 2
   local log=build/ci/$name.log
-  echo
-  echo "============================================================================"
-  echo "step $name: $*"
-  echo "============================================================================"
   local started=$SECONDS
-  if "$@" 2>&1 | tee "$log"; then
-    passed=$((passed + 1))
-    echo "step $name: pass ($((SECONDS - started)) s)"
+  echo "step $name: $*" >"$log"
+  if "$@" >>"$log" 2>&1; then
+    echo "$name pass $((SECONDS - started))" >>"build/ci/$lane.status"
   else
-    failed=$((failed + 1))
-    failed_steps+=("$name")
-    echo "step $name: FAIL ($((SECONDS - started)) s), log in $log"
+    echo "$name FAIL $((SECONDS - started))" >>"build/ci/$lane.status"
   fi
 }
 
@@ -40,39 +34,82 @@ step() {
 signoff_step() {
   local out=$1
   shift
-  signoff run "$@" --out "$out"
+  signoff run "$@" -j "$SIGNOFF_CORES" --out "$out"
 }
 
+SIGNOFF_CORES=${SIGNOFF_CORES:-4}
 ADAPTER_RESULTS=build/flow/dpin_adapter/results/asap7/dpin_adapter/base
 PAIR_RESULTS=build/flow/dpin_pair/results/asap7/dpin_pair/base
 
-# Flow of the block to global placement, with lint and bench
-step make_ci make lint bench place check-place
+# Flow of the block to global placement, with lint and bench, then the
+# constraints and taps before routing
+flow_lane() {
+  step flow make_ci make lint bench place check-place
+  step flow adapter_early signoff_step build/ci/adapter_early \
+    signoff/dpin_adapter.toml --early "$ADAPTER_RESULTS/3_place.odb"
+  step flow pair_synth make synth-pair
+  step flow pair_early signoff_step build/ci/pair_early \
+    signoff/dpin_pair.toml --early "$PAIR_RESULTS/1_2_yosys.v"
+}
 
-# Function at both levels
-step adapter_function signoff_step build/ci/adapter_function \
-  signoff/dpin_adapter.toml --only lock,design,bench,coverage,mutants
-step pair_function signoff_step build/ci/pair_function \
-  signoff/dpin_pair.toml --only lock,design,bench,coverage,mutants
+# Function of release 1.0 at both levels
+release_1_0_lane() {
+  step release_1_0 adapter_function signoff_step build/ci/adapter_function \
+    signoff/dpin_adapter.toml --only lock,design,bench,coverage,mutants
+  step release_1_0 pair_function signoff_step build/ci/pair_function \
+    signoff/dpin_pair.toml --only lock,design,bench,coverage,mutants
+}
 
 # Function of release 1.1, on the patched copy
-step eco_source make eco-source
-step eco_proof scripts/packet_count_proof.sh
-step adapter_1_1_function signoff_step build/ci/adapter_1_1_function \
-  signoff/dpin_adapter_1_1.toml --only lock,design,bench
-step pair_1_1_function signoff_step build/ci/pair_1_1_function \
-  signoff/dpin_pair_1_1.toml --only lock,design,bench
+release_1_1_lane() {
+  step release_1_1 eco_source make eco-source
+  step release_1_1 eco_proof scripts/packet_count_proof.sh
+  step release_1_1 adapter_1_1_function signoff_step build/ci/adapter_1_1_function \
+    signoff/dpin_adapter_1_1.toml --only lock,design,bench
+  step release_1_1 pair_1_1_function signoff_step build/ci/pair_1_1_function \
+    signoff/dpin_pair_1_1.toml --only lock,design,bench
+}
 
-# Constraints and taps before routing
-step adapter_early signoff_step build/ci/adapter_early \
-  signoff/dpin_adapter.toml --early "$ADAPTER_RESULTS/3_place.odb"
-step pair_synth make synth-pair
-step pair_early signoff_step build/ci/pair_early \
-  signoff/dpin_pair.toml --early "$PAIR_RESULTS/1_2_yosys.v"
+lanes=(flow release_1_0 release_1_1)
+rm -f build/ci/*.status
+for lane in "${lanes[@]}"; do
+  : >"build/ci/$lane.status"
+done
+
+flow_lane &
+release_1_0_lane &
+release_1_1_lane &
+wait
 
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
+
+passed=0
+failed=0
+failed_steps=()
+for lane in "${lanes[@]}"; do
+  while read -r name verdict seconds; do
+    echo
+    echo "============================================================================"
+    echo "step $name ($lane): $verdict in $seconds s"
+    echo "============================================================================"
+    if [ "$verdict" = pass ]; then
+      passed=$((passed + 1))
+      tail -n 20 "build/ci/$name.log"
+    else
+      failed=$((failed + 1))
+      failed_steps+=("$name")
+      cat "build/ci/$name.log"
+    fi
+  done <"build/ci/$lane.status"
+done
+
+# Ten steps are expected. A lane that stopped early leaves fewer lines.
+if [ $((passed + failed)) -ne 10 ]; then
+  echo "only $((passed + failed)) of 10 steps reported"
+  failed=$((failed + 1))
+fi
 
 echo
 if [ "$failed" -ne 0 ]; then
