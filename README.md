@@ -30,9 +30,11 @@ and runs the sign-off tool on both levels: `lock`, `design`, `bench`,
 patched copy, the proof of the 32-bit counter, and `--early` on the placed
 block and on the top's synthesized netlist.
 
-In a clean clone of commit 2429536, with an empty HOME and four threads,
-the command passed all ten steps in 42 minutes on this machine, while ECO
-runs used eight threads beside it.
+The steps run in three lanes side by side (the flow, the function of 1.0,
+the function of 1.1), and each sign-off run takes four threads. In a clean
+clone of commit eeb9bed, with an empty HOME, the command passed all ten
+steps in 19 minutes 37 seconds on this machine, while a clean `make
+signoff` ran beside it.
 
 `make signoff` rebuilds both levels of 1.0 from a clean checkout to GDS,
 with the timing ECO stage, runs the 1.1 functional ECO on the 1.0 block,
