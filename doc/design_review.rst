@@ -365,9 +365,10 @@ E-5   medium   The top's macro entry takes one Liberty  One view per corner hold
 6. State after the 1.1 runs
 ===========================
 
-The state of each case is given below, from the ECO run eco-2 and its top
-pair-eco-2, both built in the working tree from the files of commit
-b8c2059.
+The state of each case is given below, from the ECO run eco-3 and its top
+pair-eco-3, both built by the clean ``make signoff`` of commit ed5ea2f.
+They repeat the figures of eco-2 and pair-eco-2, built earlier in the
+working tree.
 
 ===== ============================================================ ========
 Case  Figure or result                                             State
@@ -376,12 +377,13 @@ CNT-1 ``packet_count`` passes on 1.1 and fails on 1.0; the proof   closed
       of the 32-bit saturation passes and fails on 1.0 and on two
       mutated copies (``runs/eco_counter_test.rst``)
 E-1   the 1.1 top reads the patched copy, the 1.1 views and GDS;   closed
-      its ``levels`` check passes on eco-2's run
+      its ``levels`` check passes on pair-eco-3
 E-2   extraction writes only the SPEF; the incremental route of    closed,
       the open nets stopped four times on DRT-1231, so the block   routed
       is routed from its kept guides (``runs/eco_1_1.rst``,       from the
       section 4); 0 markers, DRC and LVS pass                      guides
-E-3   both 1.1 configurations ran in full with ``--record``        closed
+E-3   both 1.1 configurations ran in full with ``--record``, and   closed
+      ``record`` passed at both levels in the clean run
 E-4   ``frozen`` passes with an except of 128 counters, 17 read    closed
       data bits, 13 chain registers and 514 removed cells
 E-5   one view per corner with both modes; the top's shift timing  closed

@@ -16,7 +16,7 @@ below.
 Version Commit  Block run
 ======= ======= =========
 1.0     2044256 full-10
-1.1     ed34a13 eco-2
+1.1     ed5ea2f eco-3
 ======= ======= =========
 
 .. end release
@@ -41,13 +41,15 @@ and Registers, section 5).
 2.2 ECO against its goals
 -------------------------
 
-The ECO ran on the routed database of run full-10 as run eco-2, and its
-goals were set before that run from the size of the change and the routing
-method (ECO run record, section 3). The figures are sign-off's ``frozen``
-figures of eco-2, whose ``frozen`` and ``goals`` checks pass.
+The ECO ran on the routed database of run full-12 as run eco-3, in the
+one clean ``make signoff`` of commit ed5ea2f, which built 1.0 from the RTL
+and signed off both releases at both levels. Its goals were set before
+the first ECO run from the size of the change and the routing method (ECO
+run record, section 3). The figures are sign-off's ``frozen`` figures of
+eco-3, whose ``frozen`` and ``goals`` checks pass.
 
 ============== ======= =======
-Figure         Goal    eco-2
+Figure         Goal    eco-3
 ============== ======= =======
 cells_added    1,450   1,325
 cells_removed  514     514
@@ -56,13 +58,11 @@ cells_resized  none    0
 nets_rerouted  58,000  28,221
 ============== ======= =======
 
-Both levels of 1.1 ended SIGNOFF PASS on eco-2 and its top pair-eco-2,
-built in the working tree from the files of commit b8c2059, and flat timing
-passed in both modes at SS and FF. ``signoff run --release`` then passed on
-both 1.1 configurations on the same builds. No clean ``make signoff`` of
-1.1 has finished yet, so this release rests on the working tree's runs. Setup at SS is +10.2 ps, against
-+72.7 ps in 1.0, on a path through a tap buffer of the change (ECO run
-record, section 6).
+Both levels of 1.1 ended SIGNOFF PASS on eco-3 and its top pair-eco-3, and
+flat timing passed in both modes at SS and FF. ``signoff run --release``
+then passed on both 1.1 configurations on the same builds. Setup at SS is
++10.2 ps, against +72.7 ps in 1.0, on a path through a tap buffer of the
+change (ECO run record, section 6).
 
 2.3 Contents
 ------------
@@ -77,7 +77,7 @@ layout and of the netlist.
 File                       Contents                    SHA-256
 ========================== =========================== ====================================================================
 ``clock_table.rst``        clock table
-``dpin_adapter.gds``       layout                      ``26fdafe667d84b7243a06833853036d832a810a5b7a2688bf08acb2d388ef276``
+``dpin_adapter.gds``       layout                      ``cc565fb174ff4d7af5174619594d9379d72e068741830a4046de3ba7a514dbef``
 ``dpin_adapter.lef``       abstract
 ``dpin_adapter.v``         routed netlist              ``962cb0fe6b02756d160ed47abe8edb2da09b4c593bf6fb6104adab7f3ed81f4f``
 ``dpin_adapter_ff.lib``    timing model, FF corner
@@ -93,6 +93,11 @@ File                       Contents                    SHA-256
 ========================== =========================== ====================================================================
 
 .. end contents 1.1
+
+An earlier package of 1.1 was built from run eco-2 in the working tree,
+with the layout sum ``26fdafe6...``. Its layout differs from this one only
+in the dates of the library and structure records, and its netlist is the
+same.
 
 The Liberty views hold the functional arcs as in 1.0 and, in the same cell,
 the shift-mode arcs on ``scan_clk``, each with the condition

@@ -208,10 +208,29 @@ the core reset synchronizer through an old decode gate into
 ``packet_count_q[1][29]``, whose clock arrives 42 ps before the launch
 clock. The change session sizes every tap as a BUFx2 and repairs only slew
 and capacitance, and the repair sessions saw the new nets as pin loads, so
-no step sized the tap for timing. Sizing the taps by their load would win
-back most of the margin, and was not tried. Nets rerouted counts 28,221 of
-the 57,873 signal nets: the route from the kept guides gave the other nets
-the same wires as in 1.0.
+no step sized the tap for timing.
+
+Sizing the taps was tried afterwards as a probe only, in an OpenSTA session
+on eco-2's sign-off database with its SS parasitics and the ``func`` SDC at
+SS. The 13 taps with 16 to 38 loads were replaced by BUFx6f and the 5 with
+8 to 15 loads by BUFx4f, with no legalization and the wires and parasitics
+left as they were. Setup at SS then came to +70.7 ps (a ``cfg_clk`` path
+into ``u_axi_slave``), and the worst ``core_clk`` path to +79.8 ps. These
+figures are estimates. The change was not made in the ECO stage, because
+release 1.1 had already been built and recorded from eco-2. The four taps
+with the least setup slack before the probe are listed below.
+
+================= ========= ==================
+Tap               Loads     Setup slack, SS
+================= ========= ==================
+``eco_tap_13``    32        +10.2 ps
+``eco_tap_0``     33        +34.6 ps
+``eco_tap_40``    31        +85.4 ps
+``eco_tap_26``    31        +109.4 ps
+================= ========= ==================
+
+Nets rerouted counts 28,221 of the 57,873 signal nets: the route from the
+kept guides gave the other nets the same wires as in 1.0.
 
 The top, pair-eco-2, is the 1.0 top's database with a release mark, the
 1.1 views and the 1.1 block's GDS. It ended SIGNOFF PASS with 30 checks,
@@ -219,12 +238,30 @@ The top, pair-eco-2, is the 1.0 top's database with a release mark, the
 in both modes at SS and FF on the two levels' sign-off netlists (``func``
 setup +10.2 ps at SS, hold +14.4 ps at FF).
 
-7. Unchecked
+7. Run eco-3
+============
+
+Run eco-3 is the ECO stage of the clean ``make signoff`` of commit ed5ea2f,
+on the routed database of full-12 (``make_signoff.rst``, section 1). Its
+log repeats eco-2's lines, and its sign-off report gives eco-2's figures.
+The ECO's goals were met as below.
+
+============== ======= =======
+Figure         Goal    eco-3
+============== ======= =======
+cells_added    1,450   1,325
+cells_removed  514     514
+cells_moved    0       0
+cells_resized  none    0
+nets_rerouted  58,000  28,221
+============== ======= =======
+
+8. Unchecked
 ============
 
 The incremental route was not tried beyond the four attempts of section 4.
 The ECO's scripts are copies of the 1.0 flow's ``eco.tcl``, ``eco_route.tcl``
 and ``views.tcl`` with their changes, because the 1.0 scripts stay as they
-are. Eco-1 and eco-2 were built in the working tree, and the clean ``make
-signoff`` is recorded in ``make_signoff.rst``.
-
+are. Eco-1 and eco-2 were built in the working tree, and eco-3 by the clean
+``make signoff`` recorded in ``make_signoff.rst``. The tap sizing of
+section 6 was a probe in OpenSTA only, with no legalization or routing.

@@ -2,8 +2,94 @@
 ``make signoff`` from clean checkouts
 ====================================
 
-1. Release 1.1 run (not finished)
-=================================
+1. Release 1.1 run
+==================
+
+Commit ed5ea2f was cloned into an empty folder, its ``build`` linked to an
+empty folder under ``/var/cache``, and ``make -k -j3 signoff`` was run once
+with the Makefile's defaults (8 threads for the block's flow and the ECO,
+4 for the top's). It built release 1.0 from the RTL at both levels (the
+block as run full-12, the top as pair-10), signed both off, ran the
+measurement scripts and the flat timing of 1.0, then ran the ECO stage on
+full-12's routed database (run eco-3), signed off 1.1 at both levels (the
+top as pair-eco-3), and ran the measurement scripts and the flat timing of
+1.1. It started at 10:55 and ended at 13:46, in 2 hours 51 minutes, with
+exit status 0. CI ran beside it for its first 20 minutes.
+
+The lines below are taken from its log, in order.
+
+.. code-block:: text
+
+   ed5ea2f make_signoff.rst, README: the clean run had started the block's 1.1 sign-off at the stop
+   packet_count_proof: PASS
+   cts hold: func mode, slow corner, hold WNS 43.1 ps, setup WNS 76.2 ps
+   eco: shift fast, 456 nets to route again
+   eco route: detailed route took 26.9 min
+   eco route: 0 DRC markers
+   final timing: slow  setup WNS 72.9 ps TNS 0.0 ps  hold WNS 44.1 ps TNS 0.0 ps
+   final timing: fast  setup WNS 242.4 ps TNS 0.0 ps  hold WNS 19.2 ps TNS 0.0 ps
+   netlist_change: u_register_file: 1336 endpoints compared, 81 differ in function, 128 new
+   frozen_except: 128 counters, 17 read data bits, 13 chain successors, 514 removed cells
+   eco: shift fast before, hold WNS 6.5 ps TNS 0.0 ps, setup WNS 882.1 ps TNS 0.0 ps, 0 slew and 0 cap violations
+   [INFO RSZ-0046] Found 197 endpoints with hold violations.
+   eco: func slow before, hold WNS 27.9 ps TNS 0.0 ps, setup WNS 83.3 ps TNS 0.0 ps, 0 slew and 0 cap violations
+   eco route: 57873 signal nets, 1798 without wires
+   eco route: every signal net is routed again from its guides
+   SIGNOFF PASS dpin_adapter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   measure: every script passed
+   eco route: detailed route took 33.3 min
+   eco route: 0 DRC markers
+   SIGNOFF PASS dpin_pair: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat timing: pass (summary in build/flat_timing/summary.txt)
+   clock table: PASS insertion within 350 ps (core_clk, rx_clk) and 420 ps (cfg_clk), skew and cfg_clk balance within 80 ps
+   gating_share: PASS 6187 of 6202 core_clk flops (99.76%) behind a regional gate, at least 85.0%
+   vt_mix: PASS SLVT 24.30% of 56589 cells against at most 32.0%
+   macro_hold: PASS 887 cells in front of the SRAM inputs, 8991 cells added by the flow against a repair line of 9000
+   scan shift: PASS every one of 20 chains flushed
+   latency: PASS worst 7 cycles, limit 9
+   reset_xcheck: PASS no control output X after settling (rtl)
+   measure 1.1: every script passed
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS dpin_adapter_1_1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dpin_pair_1_1: 31 passed; not applicable: antenna, rebuilt, faults
+   flat timing: func  slow setup worst     10.2 ps TNS       0.0 ps  hold worst    37.6 ps TNS      0.0 ps
+   flat timing: func  fast setup worst    230.1 ps TNS       0.0 ps  hold worst    14.4 ps TNS      0.0 ps
+   flat timing: shift fast setup worst    845.9 ps TNS       0.0 ps  hold worst    14.4 ps TNS      0.0 ps
+   flat timing: pass (summary in build/flat_timing_1_1/summary.txt)
+   make signoff exit 0
+
+Both releases are signed off at both levels by this run. The 1.0 builds
+reproduce full-10 and pair-8 (the same lines of the flow, the same
+sign-off figures), and the 1.1 builds reproduce eco-2 and pair-eco-2: the
+same 81 changed endpoints, the same frozen table, the same 197 hold
+endpoints in the shift session at FF, 0 router markers, and the same
+sign-off figures (setup +10.2 ps at SS, hold +16.9 ps at FF, 56,589 cells,
+cells added, removed and moved 1,325, 514 and 0, nets rerouted 28,221).
+Of the 100 figures in the report of eco-3's sign-off, only the
+simulation's run time differs from eco-2's, and the same holds for the
+96 figures of pair-eco-3 against pair-eco-2 and for the reports of full-12
+and pair-10 against full-10 and pair-8. ``record`` held both 1.1 levels to
+the rows of eco-2 and pair-eco-2 in ``signoff.csv`` and passed. The clock table of eco-3 equals eco-2's (at
+SS, ``core_clk`` insertion 308.6 ps and skew 47.8 ps, ``cfg_clk`` 326.0
+ps, ``rx_clk`` 155.3 ps).
+
+2. Release bars and package of 1.1
+==================================
+
+``signoff run --release`` was run afterwards on each 1.1 configuration in
+the same checkout, each with an ``--out`` of its own, on the builds of this
+run, and ``make handoff VERSION=1.1 RUN=eco-3`` built the 1.1 package.
+
+.. code-block:: text
+
+   SIGNOFF PASS dpin_adapter_1_1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dpin_pair_1_1: 31 passed; not applicable: antenna, rebuilt, faults
+   handoff notes: doc/release_notes.rst updated, 14 files, 0 pending items
+   handoff: package of run eco-3, commit ed5ea2f, in build/handoff/dpin_adapter_1.1
+
+3. Earlier release 1.1 run (not finished)
+=========================================
 
 Commit b8c2059 was cloned into an empty folder at 07:20, its ``build``
 linked to an empty folder under ``/var/cache``, and ``make -k -j3 signoff``
@@ -39,10 +125,10 @@ frozen table (its ``cmp`` against the committed copy passed), the same 197
 hold endpoints at FF in shift mode, the same violation counts in the route
 iterations, and 0 markers. When the work stopped, the 1.1 views were being
 written and the block's 1.1 sign-off had started, while the top's 1.1
-sign-off and the flat timing of 1.1 had not. 1.1 is therefore not signed
-off by a clean run.
+sign-off and the flat timing of 1.1 had not, so that run signed off 1.0
+only.
 
-2. Release 1.0 run
+4. Release 1.0 run
 ==================
 
 Commit 2044256 was cloned into an empty folder, its ``build`` linked to an
@@ -84,8 +170,8 @@ above are the same as full-9's, of the 95 figures of the block's report
 only the simulation's run time differs, and the same holds for the top's
 report against pair-7 and for the flat timing summary.
 
-3. Release bars
-===============
+5. Release bars of 1.0
+======================
 
 ``signoff run --release`` was run afterwards on each level in the same
 checkout, each with an ``--out`` of its own, on the builds of this run.
@@ -95,8 +181,8 @@ checkout, each with an ``--out`` of its own, on the builds of this run.
    SIGNOFF PASS dpin_adapter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS dpin_pair: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-4. Checks run afterwards
-========================
+6. Checks run after the 1.0 run
+===============================
 
 ``make measure-cases``, ``make flat-timing-cases`` and ``make handoff
 RUN=full-10`` followed by ``make handoff-cases`` were run in the same
@@ -108,7 +194,7 @@ targets are not part of ``make signoff``.
 pair-7. A full run of each level with ``--record`` in the same checkout
 afterwards wrote the same file, byte for byte.
 
-5. Earlier run, full-8 and pair-5
+7. Earlier run, full-8 and pair-5
 =================================
 
 Commit d57aec7 was cloned into an empty folder, its ``build`` linked to an
@@ -147,7 +233,7 @@ hold at FF at +8.7 ps, under the 10 ps that shift endpoints keep, so the
 shift session at FF repaired 20 nets and the route session routed every
 signal net again, with 0 markers in 23 minutes.
 
-6. What failed in full-8 and pair-5
+8. What failed in full-8 and pair-5
 ===================================
 
 The block's sign-off failed on its ``record`` check alone: its setup slack
@@ -164,7 +250,7 @@ plan's repair line of 9,000, where full-7 added 8,545. The same shift-mode
 hold margin accounts for the difference (58,628 cells placed against
 55,515). Every other measurement script passed.
 
-7. Not run in full-8 and pair-5
+9. Not run in full-8 and pair-5
 ===============================
 
 ``make measure-cases``, ``make flat-timing-cases`` and ``make

@@ -38,6 +38,8 @@ full-10   2044256       6_final, GDS     +72.7     0      +19.2    0         0  
 full-11   b8c2059       6_final, GDS     +72.7     0      +19.2    0         0     7,550      55,778
 eco-1     2429536       6_final, GDS     +55.0     0      +16.8    0         0     7,635      56,461
 eco-2     b8c2059       6_final, GDS     +10.2     0      +16.9    0         0     7,647      56,589
+full-12   ed5ea2f       6_final, GDS     +72.7     0      +19.2    0         0     7,550      55,778
+eco-3     ed5ea2f       6_final, GDS     +10.2     0      +16.9    0         0     7,647      56,589
 ========= ============= ================ ========= ====== ======== ========= ===== ========== ======
 
 Cells of synth-1 are all standard cells of the netlist. Cells of place-4
@@ -87,7 +89,7 @@ limit, and pair-7 from commit 2044256, with the leaf move of
 The timing of full-9 and full-10 is sign-off's.
 
 Full-11 and pair-9 are the 1.0 builds of the clean ``make signoff`` of
-b8c2059 (``make_signoff.rst``, section 1), whose 1.1 sign-off had not
+b8c2059 (``make_signoff.rst``, section 3), whose 1.1 sign-off had not
 finished when the work stopped. Both ended SIGNOFF PASS with the figures of full-10
 and pair-8.
 
@@ -96,6 +98,12 @@ built in the working tree in the flow variant ``eco_1_1`` (``eco_1_1.rst``).
 Eco-1 failed sign-off on slew, and eco-2 adds the tap buffers and the slew
 repair of the new nets. Their timing is the final report's, one corner a
 session.
+
+Full-12 and eco-3, with the tops pair-10 and pair-eco-3, were built by one
+``make signoff`` in a clean checkout of ed5ea2f (``make_signoff.rst``,
+section 1). All four ended SIGNOFF PASS. Full-12 reproduces full-10 and
+eco-3 reproduces eco-2, in every sign-off figure but the simulation's run
+time. The timing of full-12 and eco-3 in the table is sign-off's.
 
 2. Records
 ==========
@@ -119,10 +127,10 @@ The runs that decided something are described in these records:
 * ``ir_drop.rst``: where the block's drop sat, the grids tried on full-6's placement, and the drop map ``ir_drop.png``.
 * ``interface_timing.rst``: the views' missing divider delay, flat timing against the top, and the unconstrained endpoints (full-6, pair-3).
 * ``pair_regions.rst``: fences for the top's own registers (fence-1 to fence-6).
-* ``make_signoff.rst``: the clean ``make signoff`` runs (full-8 and pair-5, full-10 and pair-8).
+* ``make_signoff.rst``: the clean ``make signoff`` runs (full-8 and pair-5, full-10 and pair-8, full-11 and pair-9, full-12 to pair-eco-3).
 * ``hold_cells.rst``: the shift-mode hold margin and the repair line of 9,000 cells (full-8, full-9).
 * ``eco_stage.rst``: the scripted ECO stage on the routed block and the cause of the first attempt's failure (full-6).
-* ``eco_1_1.rst``: the release 1.1 functional ECO, its goals and the incremental route that was tried (eco-1, eco-2).
+* ``eco_1_1.rst``: the release 1.1 functional ECO, its goals and the incremental route that was tried (eco-1 to eco-3).
 * ``eco_counter_test.rst``: the bench run and the proof of the 32-bit CNT_PKT, and the mutants of 1.1.
 * ``views_both_modes.rst``: one Liberty per corner with both modes' arcs, against flat timing.
 

@@ -39,55 +39,56 @@ signoff` ran beside it.
 `make signoff` rebuilds both levels of 1.0 from a clean checkout to GDS,
 with the timing ECO stage, runs the 1.1 functional ECO on the 1.0 block,
 and runs the full sign-off of each level of both releases, the measurement
-scripts, the proof of the 32-bit counter and the flat timing script. For
-1.0 alone it was run as one command (`make -k -j3
-signoff`) in a clean clone of 2044256 with an empty build folder, in 1
-hour 54 minutes (`runs/make_signoff.rst`). `make handoff VERSION=1.0 RUN=NAME` then
-builds the 1.0 hand-off package under `build/handoff`, and `VERSION=1.1`
-the 1.1 package from the ECO's database. The 1.0 package was built from
-full-10: its
-clock table by region and gated share are in `doc/handoff/clock_table.rst`,
-its pin map in `doc/handoff/pin_map.rst`, and its contents and checksums
-in `doc/release_notes.rst`. The 1.1 package was built from eco-2, with its
-clock table and pin map in `doc/handoff/1.1/`.
+scripts, the proof of the 32-bit counter and the flat timing script. It was
+run as one command (`make -k -j3 signoff`) in a clean clone of ed5ea2f with
+an empty build folder, in 2 hours 51 minutes, and ended with exit status 0
+(`runs/make_signoff.rst`, section 1). `make handoff VERSION=1.0 RUN=NAME`
+then builds the 1.0 hand-off package under `build/handoff`, and
+`VERSION=1.1` the 1.1 package from the ECO's database. The 1.0 package was
+built from full-10: its clock table by region and gated share are in
+`doc/handoff/clock_table.rst`, its pin map in `doc/handoff/pin_map.rst`,
+and its contents and checksums in `doc/release_notes.rst`. The 1.1 package
+was built from eco-3 of the clean run, with its clock table and pin map in
+`doc/handoff/1.1/`.
 
 ## Release 1.1
 
 The ECO stage (`make eco-final`, `runs/eco_1_1.rst`) synthesizes the
 patched copy with the 1.0 script, finds the 81 register inputs and outputs
 of `u_register_file` whose function changed by SAT, copies their cones and
-the 64 new CNT_PKT registers into full-10's routed database, and repairs,
+the 64 new CNT_PKT registers into the routed 1.0 database, and repairs,
 routes and fills it. The new registers join the scan chains after their low
 bits and take their clock from the same leaves. The 1.1 top is the 1.0 top's
 layout with the 1.1 block's views and GDS. Its views hold both modes' arcs,
 so the top times the copies in shift mode at their `scan_clk` pins
 (`runs/views_both_modes.rst`).
 
-The ECO's cells are marked on the layout in `runs/eco_cells.png`, and the
-worst paths of each mode and corner are in `runs/paths_dpin_adapter_1_1.rst`
-and `runs/paths_dpin_pair_1_1.rst`.
+The ECO's cells are marked on the layout of eco-3 in `runs/eco_cells.png`
+(drawn by `eco/eco_image.py`), and the worst paths of each mode and corner
+are in `runs/paths_dpin_adapter_1_1.rst` and `runs/paths_dpin_pair_1_1.rst`.
 
-The table gives the targets of 1.1 against run eco-2, built in the working
-tree from the files of commit b8c2059, and its top, pair-eco-2. The ECO's
-own goals were set before the run from the size of the change.
+The table gives the targets of 1.1 against run eco-3 and its top,
+pair-eco-3, both built by the one clean `make signoff` of commit ed5ea2f.
+The ECO's own goals were set before the run from the size of the change.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Block sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | eco-2 | met |
-| Cells added / removed / moved | at most 1,450 / 514 / 0 | 1,325 / 514 / 0, 0 resized | sign-off `goals`, eco-2 | met |
-| Nets rerouted | at most 58,000 (every signal net) | 28,221 | sign-off `goals`, eco-2 | met |
-| Routed setup, `func`, SS / hold, FF | no miss | +10.2 ps / +16.9 ps (estimate) | sign-off, eco-2 | met |
-| Insertion delay / skew, `core_clk`, SS | at most 350 / 80 ps | 308.6 / 47.8 ps | `scripts/clock_table`, eco-2 | met, 32.2 ps margin |
-| Insertion delay, `cfg_clk` / `rx_clk`, SS | at most 420 / 350 ps | 326.0 / 155.3 ps | `scripts/clock_table`, eco-2 | met |
-| `core_clk` flops behind a regional gate | at least 85% | 99.76% (6,187 of 6,202) | `scripts/gating_share`, eco-2 | met |
-| SLVT share of cells | at most 32% | 24.30% of 56,589 | `scripts/vt_mix`, eco-2 | met |
-| Clock, hold and repair cells, block | at most 9,000 | 8,991 | `scripts/macro_hold`, eco-2 | met, 9 to spare |
-| Static IR drop in the block | at most 1.3% | 1.03% | sign-off `ir`, eco-2 | met |
-| Scan chains flushed, four-state reset, latency | every chain, none unknown, 9 cycles | 20 of 20, none, 7 | measurement scripts, eco-2 | met |
-| CNT_PKT across 16 bits; 32-bit saturation | the bench run and the proof pass | `packet_count` passes and fails on 1.0; proof passes | bench, `scripts/packet_count_proof.sh` | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, `frozen` and `levels` included | pair-eco-2 | met |
-| Flat setup / hold, both modes | no miss, no unconstrained endpoint | +10.2 ps (SS) / +14.4 ps (FF), both modes pass | `scripts/flat_timing`, eco-2 and pair-eco-2 | met |
-| One clean `make signoff` with 1.1 | SIGNOFF PASS at both levels of both releases | 1.0 passed again; the 1.1 sign-off had started but not finished when the work stopped | clean run of b8c2059 (`runs/make_signoff.rst`) | open |
+| Block sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, `record` included | eco-3 | met |
+| Cells added / removed / moved | at most 1,450 / 514 / 0 | 1,325 / 514 / 0, 0 resized | sign-off `goals`, eco-3 | met |
+| Nets rerouted | at most 58,000 (every signal net) | 28,221 | sign-off `goals`, eco-3 | met |
+| Routed setup, `func`, SS / hold, FF | no miss | +10.2 ps / +16.9 ps (estimate) | sign-off, eco-3 | met |
+| Insertion delay / skew, `core_clk`, SS | at most 350 / 80 ps | 308.6 / 47.8 ps | `scripts/clock_table`, eco-3 | met, 32.2 ps margin |
+| Insertion delay, `cfg_clk` / `rx_clk`, SS | at most 420 / 350 ps | 326.0 / 155.3 ps | `scripts/clock_table`, eco-3 | met |
+| `core_clk` flops behind a regional gate | at least 85% | 99.76% (6,187 of 6,202) | `scripts/gating_share`, eco-3 | met |
+| SLVT share of cells | at most 32% | 24.30% of 56,589 | `scripts/vt_mix`, eco-3 | met |
+| Clock, hold and repair cells, block | at most 9,000 | 8,991 | `scripts/macro_hold`, eco-3 | met, 9 to spare |
+| Static IR drop in the block | at most 1.3% | 1.03% | sign-off `ir`, eco-3 | met |
+| Scan chains flushed, four-state reset, latency | every chain, none unknown, 9 cycles | 20 of 20, none, 7 | measurement scripts, eco-3 | met |
+| CNT_PKT across 16 bits; 32-bit saturation | the bench run and the proof pass | `packet_count` passes and fails on 1.0; proof passes | bench, `scripts/packet_count_proof.sh`, clean run | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 passed, `frozen`, `levels` and `record` included | pair-eco-3 | met |
+| Flat setup / hold, both modes | no miss, no unconstrained endpoint | +10.2 ps (SS) / +14.4 ps (FF), both modes pass | `scripts/flat_timing`, eco-3 and pair-eco-3 | met |
+| One clean `make signoff` with 1.1 | SIGNOFF PASS at both levels of both releases | SIGNOFF PASS at all four, every script passed, exit 0 | clean run of ed5ea2f (`runs/make_signoff.rst`) | met |
+| Release bars | `signoff run --release` passes | SIGNOFF PASS, 30 passed / SIGNOFF PASS, 31 passed | eco-3, pair-eco-3 | met |
 
 ## Tools
 
@@ -142,25 +143,22 @@ block with 4 streams holds 47,555 cells (place-v2), the nearest to the
 
 ## Status
 
-Release 1.1 is signed off on the working tree's runs only. Run eco-2 ended
-`SIGNOFF PASS dpin_adapter_1_1: 29 passed` and its top pair-eco-2 `SIGNOFF
-PASS dpin_pair_1_1: 30 passed`, every measurement script passed on eco-2,
-flat timing passed, and `make handoff VERSION=1.1 RUN=eco-2` built the
-package listed in `doc/release_notes.rst`. Both 1.1 configurations ran in
-full with `--record`, and `signoff run --release` then passed on both
-(`SIGNOFF PASS dpin_adapter_1_1: 30 passed`, `SIGNOFF PASS dpin_pair_1_1:
-31 passed`). The one clean `make signoff` that 1.1 needs was started on
-commit b8c2059 and had not finished when this work stopped
-(`runs/make_signoff.rst`, section 1). In it, 1.0 signed off again at both
-levels (full-11 and pair-9, SIGNOFF PASS with full-10's and pair-8's
-figures), and the ECO stage reproduced eco-2 through its route. The block's
-1.1 sign-off had started and the top's had not. 1.1 is therefore not signed
-off by a clean run. Open for 1.1:
+Release 1.1 is signed off at both levels. The one `make signoff` from a
+clean checkout of ed5ea2f built 1.0 from the RTL and signed it off again
+(full-12, pair-10), ran the ECO (eco-3), and ended `SIGNOFF PASS
+dpin_adapter_1_1: 30 passed` and `SIGNOFF PASS dpin_pair_1_1: 31 passed`
+(pair-eco-3). Every measurement script passed on eco-3, and flat timing of
+1.1 passed in both modes at SS and FF (`runs/make_signoff.rst`, section
+1). The run repeats the figures of eco-2 and pair-eco-2, which had been
+recorded in `runs/signoff.csv` beforehand. `signoff run --release` then
+passed on both 1.1 configurations on the same builds, and `make handoff
+VERSION=1.1 RUN=eco-3` in the same checkout built the package listed in
+`doc/release_notes.rst`. `signoff/pending` is empty. Open for 1.1:
 
-- The clean `make signoff` of commit ed34a13 or later, with 1.0 and 1.1 at
-  both levels.
 - Setup at SS fell to +10.2 ps on a path through a BUFx2 tap of the change
-  (`runs/eco_1_1.rst`, section 6). Sizing the taps was not tried.
+  (`runs/eco_1_1.rst`, section 6). A probe in OpenSTA on eco-2's
+  parasitics, with the 18 taps of 8 loads or more sized up, gave +70.7 ps
+  (estimate). The ECO stage does not size the taps.
 - The repair line is met with 9 cells to spare (8,991 of 9,000), because
   the ECO's shift-mode session at FF added 194 hold buffers across the
   block.
@@ -175,7 +173,9 @@ of 2044256 ended `SIGNOFF PASS dpin_adapter: 29 passed` and `SIGNOFF PASS
 dpin_pair: 30 passed`, every measurement script passed, and flat timing
 passed in both modes at SS and FF. `signoff run --release` then passed on
 both levels on the same builds, and release 1.0 is recorded at that
-commit in `doc/release_notes.rst`. `signoff/pending` is empty.
+commit in `doc/release_notes.rst`. The clean run of ed5ea2f signed 1.0 off
+again at both levels with the same figures (full-12, pair-10).
+`signoff/pending` is empty.
 
 The RTL is frozen at commit 1caed9d. Two changes followed, each with its
 reason: the joint-reset fault that the gate simulation found (1b3ab41,
