@@ -1,6 +1,6 @@
-==============================================
-Release 1.1 ECO Run Record (runs eco-1, eco-2)
-==============================================
+===================================================
+Release 1.1 ECO Run Record (runs eco-1 to eco-3)
+===================================================
 
 1. Stage
 ========
