@@ -260,11 +260,11 @@ ID    Mutation                                      Reason it survives
 
 The table above is from the function runs before the ECO. Gate-level
 simulation, the later checks of both 1.1 configurations and the top's bench
-on the patched copy ran afterwards in the full sign-off of eco-3 and pair-
-eco-3 (``make signoff`` from clean checkouts, section 1), and all passed.
-The top's mutants of 1.1 caught 28 of 30 (all) and 20 of 20 (control), and
-its two survivors, 23 and 29, are the clear addresses of the drop mask that
-survive at the top of 1.0 too. The ``power`` runs are in ``tb/runs.txt``
-only, so the sign-off bench does not run them. ``packet_count`` takes
-streams 0 and 2 past 65,535, so the upper bits of CNT_PKT[1] and CNT_PKT[3]
-are checked by the proof alone.
+on the patched copy ran afterwards in the full sign-off of eco-3 and
+pair-eco-3 (``make signoff`` from clean checkouts, section 1), and all
+passed. The top's mutants of 1.1 caught 28 of 30 (all) and 20 of 20
+(control), and its two survivors, 23 and 29, are the clear addresses of the
+drop mask that survive at the top of 1.0 too. The ``power`` runs are in
+``tb/runs.txt`` only, so the sign-off bench does not run them.
+``packet_count`` takes streams 0 and 2 past 65,535, so the upper bits of
+CNT_PKT[1] and CNT_PKT[3] are checked by the proof alone.
