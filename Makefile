@@ -319,3 +319,6 @@ test:
 
 # Release 1.1, a functional ECO on the 1.0 database
 -include eco/eco.mk
+
+# Release 1.1.1, a timing ECO on the 1.1 database
+-include eco/timing.mk

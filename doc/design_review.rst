@@ -293,7 +293,8 @@ DR-8         AXI edge assertion in every run; the top's sign-off     closed
              passes on the views, and flat timing against the real
              ``cfg_clk`` passes with AXI input hold +168.2 ps at SS
 DR-9         ``core_clk`` skew 46.6 ps, ``cfg_clk`` mean 37.5 ps     closed
-             from the ``core_clk`` mean, at SS (``scripts/clock_table``)
+             from the ``core_clk`` mean, at SS
+             (``scripts/clock_table``)
 DR-10        ``ready_toggle`` passes; the top's port budgets, clocks closed
              and electrical checks pass
 DR-11        both levels routed with no overflow; 887 hold cells in  closed
@@ -390,3 +391,42 @@ E-5   one view per corner with both modes; the top's shift timing  closed
       of the copies' scan inputs reads within 18 ps of flat timing
       (``runs/views_both_modes.rst``)
 ===== ============================================================ ========
+
+7. Release 1.1.1 timing ECO plan
+================================
+
+Release 1.1.1 is a timing ECO on the routed 1.1 block. It sizes the tap
+buffers that the 1.1 change inserted, removes the 1.1 hold buffers on
+endpoints that the change never touched, and routes only the nets whose
+pins moved or whose driver changed. The function is that of 1.1. The plan
+was reviewed once against the requirements and the landed 1.1 records,
+and its findings are T-1 to T-4. Section 8 gives the state after the
+1.1.1 runs.
+
+===== ======== ======================================== ======================================== ===========================
+Case  Severity Failing case                             Fix                                      Covered by
+===== ======== ======================================== ======================================== ===========================
+T-1   high     Two of the proposed route methods had    Three methods that differ in kind: the   the 1.1.1 run record
+               already failed in 1.1 (access points for DRT-1231 retry loop to a stated cap, a   (``runs/eco_1_1_1.rst``)
+               every pin, held wires marked FIXED or    scratch session in which every held net  and ``goals`` of its
+               dont_touch), so three tries would end in is special wiring and only the changed   sign-off
+               the fallback that routes every signal    nets are routed, and the router's
+               net again, as in 1.1.                    incremental mode in one session.
+                                                        nets_rerouted is set for each method
+                                                        before its run.
+T-2   high     The worst 1.1 paths run through the taps Each candidate size is judged for setup  the sizing table of the run
+               into ``packet_count_q`` D pins, whose    at SS and for hold at FF and SS in both  record, and sign-off of
+               cone also carries the ``cfg_clk`` clear  modes, and the smallest size and slowest both modes
+               term. A tap sized for setup alone can    flavour that meet both is taken. The
+               push those pins under the shift floor at setup goal is set after hold repair.
+               FF.
+T-3   medium   The plan quoted 10 ps of hold after      The floors of the 1.1 sessions are kept  shift hold at FF and SS in
+               routing as the repair floor, so a repair (shift below 10 ps repaired to 20 ps,    the 1.1.1 sign-off
+               to 10 ps before the route would end near func below 0 ps to 10 ps), and one hold
+               4 ps.                                    round after the route is allowed.
+T-4   medium   ``scripts/macro_hold`` counted cells by  The count takes every buffer or delay    ``scripts/macro_hold`` on
+               name, so the 72 tap and 4 scan enable    cell with the ECO mark. The 1.1 figure   1.1 and 1.1.1, and the
+               buffers of 1.1 were left out: 1.1 holds  is corrected, the 1.1.1 hold cells are   side-by-side table
+               9,067 cells against the line of 9,000.   marked, and the 1.1 hold buffers that
+                                                        the change never needed are removed.
+===== ======== ======================================== ======================================== ===========================

@@ -10,8 +10,8 @@ PACKAGE       := $(ROOT)/build/handoff/dpin_adapter_$(VERSION)
 HANDOFF_CHECK := $(ROOT)/build/handoff/check_$(VERSION)
 HANDOFF_CASES := $(ROOT)/build/handoff/cases_$(VERSION)
 
-# Release 1.0 is the flow's own database, release 1.1 the ECO's. Each
-# release keeps its clock table and pin map in a folder of its own.
+# Release 1.0 is the flow's own database, releases 1.1 and 1.1.1 the ECOs'.
+# Each release keeps its clock table and pin map in a folder of its own.
 ifeq ($(VERSION),1.0)
 PACKAGE_RESULTS  = $(RESULTS)
 PACKAGE_VIEWS    = $(HANDOFF)
@@ -26,8 +26,15 @@ PACKAGE_LOGS     = $(ECO_LOGS)
 PACKAGE_DOCS     = doc/handoff/1.1
 PACKAGE_NEEDS    = eco-views
 PACKAGE_SESSION  = $(ECO_RUN) run
+else ifeq ($(VERSION),1.1.1)
+PACKAGE_RESULTS  = $(TIMING_RESULTS)
+PACKAGE_VIEWS    = $(TIMING_HANDOFF)
+PACKAGE_LOGS     = $(TIMING_LOGS)
+PACKAGE_DOCS     = doc/handoff/1.1.1
+PACKAGE_NEEDS    = timing-views
+PACKAGE_SESSION  = $(TIMING_RUN) run
 else
-$(error VERSION must be 1.0 or 1.1)
+$(error VERSION must be 1.0, 1.1 or 1.1.1)
 endif
 
 .PHONY: handoff handoff-cases
