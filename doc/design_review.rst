@@ -430,3 +430,29 @@ T-4   medium   ``scripts/macro_hold`` counted cells by  The count takes every bu
                9,067 cells against the line of 9,000.   marked, and the 1.1 hold buffers that
                                                         the change never needed are removed.
 ===== ======== ======================================== ======================================== ===========================
+
+8. State after the 1.1.1 runs
+=============================
+
+The state of each case is given below, from run timing-1, built in the
+working tree on eco-4 (``runs/eco_1_1_1.rst``).
+
+===== ============================================================ ========
+Case  Figure or result                                             State
+===== ============================================================ ========
+T-1   the scratch method routed the 96 changed nets with 0         open
+      markers and kept the wires of the other 57,740; the retry
+      and incremental methods passed on a copy with 6 nets (34.1
+      and 46.1 min) and were not run on the block; ``goals`` of
+      the 1.1.1 sign-off is in the run record
+T-2   2 taps resized (BUFx3 R, BUFx4f L), each judged at SS and    open
+      FF in both modes; routed setup +70.5 ps at SS in the flow's
+      final report; the 1.1.1 sign-off of both modes is in the
+      run record
+T-3   floors of 10 and 0 ps repaired to 20 and 10 ps before the    open
+      route, on changed paths only: 6 hold cells at four SRAM
+      address pins; routed hold +16.9 ps at FF in ``func``
+T-4   ``scripts/macro_hold`` counts ECO buffers by their mark:     closed
+      1.1 holds 9,067 (listed in ``signoff/pending``), 1.1.1
+      holds 8,986
+===== ============================================================ ========

@@ -58,6 +58,13 @@ cells_resized  none    0
 nets_rerouted  58,000  28,221
 ============== ======= =======
 
+The repair line of 1.1 is 9,067 cells against the limit of 9,000. It was
+first reported as 8,991, because ``scripts/macro_hold`` counted cells by
+name and left out the 72 tap and 4 scan enable buffers of the ECO. The
+script now counts every buffer with the ECO mark, and the miss is listed
+in ``signoff/pending``. Release 1.1.1, in progress, brings the line back
+to 8,986.
+
 Both levels of 1.1 ended SIGNOFF PASS on eco-3 and its top pair-eco-3, and
 flat timing passed in both modes at SS and FF. ``signoff run --release``
 then passed on both 1.1 configurations on the same builds. Setup at SS is
@@ -113,6 +120,10 @@ their ``scan_clk`` pins and must hold ``scan_clk`` at 0 in functional mode
 No item is pending.
 
 .. end pending 1.1
+
+The section above was written when the package was built. The repair
+line of 1.1 (``macro_hold_1_1``) has been listed in ``signoff/pending``
+since the count was corrected (section 2.2).
 
 3. Release 1.0
 ==============

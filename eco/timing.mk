@@ -10,9 +10,8 @@ TIMING_REPORTS := $(WORK_HOME)/reports/asap7/dpin_adapter/$(TIMING_VARIANT)
 TIMING_STAMPS  := $(WORK_HOME)/stamps/$(TIMING_VARIANT)
 TIMING_HANDOFF := $(ROOT)/build/handoff/dpin_adapter_1_1_1
 
-# Setup aim of the tap sizes at SS in func, in ps. 1.0 met 72.7 ps at
-# sign-off, and the worst path outside the taps stays near 70 ps.
-TIMING_SETUP_AIM ?= 70
+# Setup aim of the tap sizes at SS in func, in ps: the 72.7 ps of 1.0
+TIMING_SETUP_AIM ?= 73
 
 # Routing method of the changed nets: scratch (held nets made special),
 # retry (the DRT-1231 loop, at most TIMING_RETRY_CAP sessions),
@@ -115,10 +114,11 @@ TIMING_ROUTE_INPUT = $(TIMING_RESULTS)/5_5_timing_func_slow.odb
 
 define timing_route_scratch
 $(TIMING_RUN) run RUN_SCRIPT=$(ROOT)/eco/route_scratch.tcl RUN_LOG_NAME_STEM=5_6_route_scratch CORNERS=slow \
-  DPIN_ECO_INPUT=$(TIMING_ROUTE_INPUT) DPIN_ECO_NETS=$(TIMING_HOME)/route_nets.txt DPIN_ECO_WIRES=$(TIMING_HOME)/wires.txt \
+  DPIN_ECO_INPUT=$(TIMING_ROUTE_INPUT) DPIN_ECO_NETS=$(TIMING_HOME)/route_nets.txt DPIN_ECO_WIRES=$(TIMING_HOME)/wires.def \
 && grep -q '^route scratch: done' $(TIMING_LOGS)/5_6_route_scratch.log \
 && $(TIMING_RUN) run RUN_SCRIPT=$(ROOT)/eco/route_splice.tcl RUN_LOG_NAME_STEM=5_7_route_splice CORNERS=slow \
-  DPIN_ECO_INPUT=$(TIMING_ROUTE_INPUT) DPIN_ECO_WIRES=$(TIMING_HOME)/wires.txt DPIN_ECO_OUTPUT=$(TIMING_RESULTS)/5_route.odb \
+  DPIN_ECO_INPUT=$(TIMING_ROUTE_INPUT) DPIN_ECO_NETS=$(TIMING_HOME)/route_nets.txt DPIN_ECO_WIRES=$(TIMING_HOME)/wires.def \
+  DPIN_ECO_OUTPUT=$(TIMING_RESULTS)/5_route.odb \
 && grep -q '^route splice: done' $(TIMING_LOGS)/5_7_route_splice.log
 endef
 

@@ -19,9 +19,10 @@ foreach line [split [string trim [read $channel]] "\n"] {
   if { [regexp {^\s*(#|$)} $line] } {
     continue
   }
-  switch -- [lindex $line 0] {
-    resize  { dict set resizes [lindex $line 1] [lindex $line 2] }
-    remove  { lappend removals [lindex $line 1] }
+  set fields [split $line " "]
+  switch -- [lindex $fields 0] {
+    resize  { dict set resizes [lindex $fields 1] [lindex $fields 2] }
+    remove  { lappend removals [lindex $fields 1] }
     default { utl::error FLW 960 "unreadable plan line: $line" }
   }
 }

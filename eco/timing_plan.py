@@ -8,8 +8,8 @@ import fnmatch
 import re
 import sys
 
-SIZES = ["2", "3", "4", "4f", "5", "6f", "8", "10", "12f", "16f"]
-FLAVOURS = ["R", "L", "SL"]
+SIZES = ["2", "3", "4", "4f", "5", "6f", "8", "10", "12f"]
+FLAVOURS = ["R", "L"]
 
 
 def cost(master):
@@ -29,7 +29,7 @@ def printed(pin):
     return name.split("$", 1)[0]
 
 
-def read_survey(path, taps, buffers, baselines):
+def read_survey(path, taps, buffers, baselines, served):
     session = None
     for line in open(path):
         fields = line.rstrip("\n").split("\t")
@@ -40,6 +40,8 @@ def read_survey(path, taps, buffers, baselines):
             name, master, loads, driver, candidate = fields[1:6]
             tap = taps.setdefault(name, {"master": master, "loads": int(loads), "driver": driver, "rows": {}})
             tap["rows"].setdefault(candidate, {})[session] = tuple(value(x) for x in fields[6:10])
+        elif fields[0] == "hold_endpoint":
+            served.setdefault(fields[1], set()).add(fields[2])
         elif fields[0] == "hold_buffer":
             name, pin = fields[1:3]
             buffers.setdefault(name, {}).setdefault(pin, {})[session] = tuple(value(x) for x in fields[3:7])
@@ -61,9 +63,9 @@ def main():
     parser.add_argument("--table", required=True)
     args = parser.parse_args()
 
-    taps, buffers, baselines = {}, {}, {}
+    taps, buffers, baselines, served = {}, {}, {}, {}
     for path in args.survey:
-        read_survey(path, taps, buffers, baselines)
+        read_survey(path, taps, buffers, baselines, served)
     sessions = [("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fast")]
     if sorted(baselines) != sorted(sessions):
         sys.exit(f"timing_plan: sessions {sorted(baselines)} are not the four expected")
@@ -102,14 +104,15 @@ def main():
                       min(hold[s] for s in sessions if s[0] == "shift"),
                       min(hold[s] for s in sessions if s[0] == "func")))
 
-    # A hold buffer of 1.1 goes when none of its endpoints lies in the
-    # changed cone of 1.1 and every endpoint keeps its floor without it.
+    # A hold buffer of 1.1 goes when no register that it serves lies in the
+    # changed cone of 1.1 and every load keeps its floor without it.
     frozen = open(args.frozen).read()
-    patterns = re.findall(r'^\s*"([^"]+)",', frozen.split("except", 1)[1], re.M)
+    patterns = [p.replace("[", "[[]") for p in re.findall(r'^\s*"([^"]+)",', frozen.split("except", 1)[1], re.M)]
     removed, kept_cone, kept_floor = [], [], []
     for name in sorted(buffers):
         pins = buffers[name]
-        if any(fnmatch.fnmatchcase(printed(pin), p) for pin in pins for p in patterns):
+        reached = set(pins) | served.get(name, set())
+        if any(fnmatch.fnmatchcase(printed(pin), p) for pin in reached for p in patterns):
             kept_cone.append(name)
             continue
         for pin, rows in pins.items():

@@ -38,19 +38,19 @@ summary before
 # Changed paths
 # ----------------------------------------------------------------------------
 
-# A path changed if it passes a resized cell, the driver of a net whose
-# load changed, or a hold cell of an earlier session of this stage.
-proc driver_iterm { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return ""
+# A path changed if it passes a pin of a resized cell, a pin on a net whose
+# loads changed, or a hold cell of an earlier session of this stage.
+# Names are compared without escapes, as odb and STA escape differently.
+proc pin_name { iterm } {
+  return [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-proc pin_name { iterm } {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [pin_name $iterm]
+  }
+  return $pins
 }
 
 set lines {}
@@ -59,40 +59,31 @@ foreach file $::env(DPIN_ECO_RECORDS) {
   lappend lines {*}[split [string trim [read $channel]] "\n"]
   close $channel
 }
-set sources {}
+set changed [dict create]
 foreach line $lines {
-  lassign $line kind name
+  set fields [split $line " "]
+  lassign $fields kind name
   switch -- $kind {
     resized {
-      set inst [$block findInst $name]
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
-          continue
-        }
-        if { [$iterm isOutputSignal] } {
-          lappend sources [pin_name $iterm]
-        } elseif { [driver_iterm $net] ne "" } {
-          lappend sources [pin_name [driver_iterm $net]]
-        }
+      foreach iterm [[$block findInst $name] getITerms] {
+        dict set changed [pin_name $iterm] 1
       }
     }
     removed {
-      set driver [driver_iterm [$block findNet [lindex $line 2]]]
-      if { $driver ne "" } {
-        lappend sources [pin_name $driver]
+      foreach pin [net_pins [$block findNet [lindex $fields 2]]] {
+        dict set changed $pin 1
       }
     }
   }
 }
 foreach inst [$block getInsts] {
-  if { [string match "hold_eco_*" [$inst getName]] } {
-    lappend sources "[$inst getName]/Y"
+  if { [odb::dbBoolProperty_find $inst dpin_eco_cell] ne "NULL" && [string match "*hold_eco*" [$inst getName]] } {
+    foreach iterm [$inst getITerms] {
+      dict set changed [pin_name $iterm] 1
+    }
   }
 }
-set sources [lsort -unique $sources]
-set endpoints [get_pins -quiet [all_fanout -from [get_pins $sources] -endpoints_only -flat]]
-puts "timing repair: [llength $sources] changed drivers reach [llength $endpoints] endpoints"
+puts "timing repair: [dict size $changed] pins on changed paths"
 
 # ----------------------------------------------------------------------------
 # Hold
@@ -115,38 +106,76 @@ proc hold_ps { pin } {
   return $slack
 }
 
-set index 0
-foreach inst [$block getInsts] {
-  if { [regexp {^hold_eco_(\d+)$} [$inst getName] -> number] } {
-    set index [expr {max($index, $number + 1)}]
-  }
-}
-
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
+# Every endpoint below the floor is listed, and one whose worst path passes
+# a changed pin is repaired. A cell in front of one load speeds up the
+# driver's other loads, so the search runs again, at most three times.
+proc changed_endpoints { changed floor } {
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $floor] {
+    foreach point [get_property $path_end points] {
+      if { [dict exists $changed [string map {\\ ""} [get_full_name [get_property $point pin]]]] } {
+        lappend endpoints [get_full_name [get_property $path_end endpoint]]
+        break
+      }
+    }
+  }
+  return [lsort -unique $endpoints]
+}
+
+# insert_buffer names the cell after its own fashion, so the new cell is
+# found as the driver of the load pin.
+proc inserted_cell { pin } {
+  foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set inst [$iterm getInst]
+      if { ![string match "HB*" [[$inst getMaster] getName]] } {
+        utl::error FLW 951 "[get_full_name $pin] is driven by [$inst getName] after insert_buffer"
+      }
+      return $inst
+    }
+  }
+  utl::error FLW 953 "[get_full_name $pin] has no driver after insert_buffer"
+}
+
 set repaired 0
 set inserted {}
-foreach pin $endpoints {
-  if { [hold_ps $pin] >= $floor } {
-    continue
+for {set round 1} {$round <= 3} {incr round} {
+  set endpoints [changed_endpoints $changed $floor]
+  puts "timing repair: round $round, [llength $endpoints] endpoints below $floor ps on changed paths"
+  if { [llength $endpoints] == 0 } {
+    break
   }
-  incr repaired
-  set name [get_full_name $pin]
-  lassign [[$block findInst [file dirname $name]] getLocation] x y
-  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  for {set count 0} {$count < 6 && [hold_ps $pin] < $target} {incr count} {
-    set buffer "hold_eco_$index"
-    insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -location $location \
-      -buffer_name $buffer -net_name "${buffer}_net"
-    lappend inserted $buffer
-    incr index
+  foreach name $endpoints {
+    set pin [get_pins $name]
+    incr repaired
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    for {set count 0} {$count < 6 && [hold_ps $pin] < $target} {incr count} {
+      insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -location $location \
+        -buffer_name hold_eco_ -net_name hold_eco_net_
+      set cell [inserted_cell $pin]
+      lappend inserted $cell
+      foreach iterm [$cell getITerms] {
+        dict set changed [pin_name $iterm] 1
+        if { [$iterm getNet] ne "NULL" } {
+          foreach other [net_pins [$iterm getNet]] {
+            dict set changed $other 1
+          }
+        }
+      }
+    }
+    puts [format "timing repair: %s %.1f ps after %d cells" $name [hold_ps $pin] $count]
   }
-  puts [format "timing repair: %s %.1f ps after %d cells" $name [hold_ps $pin] $count]
 }
-puts "timing repair: $mode $corner, $repaired endpoints below $floor ps, [llength $inserted] hold cells"
+if { [llength [changed_endpoints $changed $floor]] > 0 } {
+  utl::error FLW 952 "endpoints on changed paths are still below $floor ps after three rounds"
+}
+puts "timing repair: $mode $corner, $repaired endpoint repairs, [llength $inserted] hold cells"
 summary after
 
 set record [open $::env(DPIN_ECO_RECORD_OUT) w]
@@ -161,13 +190,13 @@ if { [llength $inserted] == 0 } {
 # Legalize and mark
 # ----------------------------------------------------------------------------
 
-foreach name $inserted {
-  odb::dbBoolProperty_create [$block findInst $name] dpin_eco_cell 1
+foreach inst $inserted {
+  odb::dbBoolProperty_create $inst dpin_eco_cell 1
 }
 
 set locked {}
 foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $inserted [$inst getName]] < 0 } {
+  if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $inserted $inst] < 0 } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -180,9 +209,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-foreach name $inserted {
-  puts $record "added $name"
-  set inst [$block findInst $name]
+foreach inst $inserted {
+  puts $record "added [$inst getName]"
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {

@@ -242,7 +242,7 @@ setup +10.2 ps at SS, hold +14.4 ps at FF).
 ============
 
 Run eco-3 is the ECO stage of the clean ``make signoff`` of commit ed5ea2f,
-on the routed database of full-12 (``make_signoff.rst``, section 1). Its
+on the routed database of full-12 (``make_signoff.rst``, section 2). Its
 log repeats eco-2's lines, and its sign-off report gives eco-2's figures.
 The ECO's goals were met as below.
 

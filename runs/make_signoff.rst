@@ -2,7 +2,43 @@
 ``make signoff`` from clean checkouts
 ====================================
 
-1. Release 1.1 run
+1. Run of cea8655, the start of 1.1.1
+=====================================
+
+Commit cea8655 was cloned into an empty folder under ``/var/cache``, its
+``build`` linked to an empty folder beside it, and ``make -k -j3
+signoff`` was run once. It rebuilt release 1.0 (block full-13, top
+pair-11) and release 1.1 (eco-4, pair-eco-4) from the RTL, and its 1.1
+database is the start of the 1.1.1 ECO (``eco_1_1_1.rst``). It started at
+15:37 and ended at 20:43, in 5 hours 6 minutes, with exit status 0. The
+development runs of 1.1.1 shared the machine with it for most of that
+time. The clone did not stand beside the folder of the locked limits, so
+``lock`` read N/A in every sign-off run, and this run is not a release
+run. The lines below are taken from its log, in order.
+
+.. code-block:: text
+
+   packet_count_proof: PASS
+   final timing: slow  setup WNS 72.9 ps TNS 0.0 ps  hold WNS 44.1 ps TNS 0.0 ps
+   final timing: fast  setup WNS 242.4 ps TNS 0.0 ps  hold WNS 19.2 ps TNS 0.0 ps
+   SIGNOFF PASS dpin_adapter: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   measure: every script passed
+   SIGNOFF PASS dpin_pair: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   final timing: slow  setup WNS 10.2 ps TNS 0.0 ps  hold WNS 41.3 ps TNS 0.0 ps
+   final timing: fast  setup WNS 233.9 ps TNS 0.0 ps  hold WNS 16.9 ps TNS 0.0 ps
+   flat timing: pass (summary in build/flat_timing/summary.txt)
+   SIGNOFF PASS dpin_adapter_1_1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   measure 1.1: every script passed
+   SIGNOFF PASS dpin_pair_1_1: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   flat timing: pass (summary in build/flat_timing_1_1/summary.txt)
+   make signoff exit 0
+
+The repair line of 1.1 passed there with the count of cea8655, which left
+the ECO's buffers out. Counted with them, eco-4 holds 9,067 cells
+(``scripts/macro_hold`` of the next commit), and that miss of 1.1 is
+listed in ``signoff/pending``.
+
+2. Release 1.1 run
 ==================
 
 Commit ed5ea2f was cloned into an empty folder, its ``build`` linked to an
@@ -74,7 +110,7 @@ the rows of eco-2 and pair-eco-2 in ``signoff.csv`` and passed. The clock table 
 SS, ``core_clk`` insertion 308.6 ps and skew 47.8 ps, ``cfg_clk`` 326.0
 ps, ``rx_clk`` 155.3 ps).
 
-2. Release bars and package of 1.1
+3. Release bars and package of 1.1
 ==================================
 
 ``signoff run --release`` was run afterwards on each 1.1 configuration in
@@ -88,7 +124,7 @@ run, and ``make handoff VERSION=1.1 RUN=eco-3`` built the 1.1 package.
    handoff notes: doc/release_notes.rst updated, 14 files, 0 pending items
    handoff: package of run eco-3, commit ed5ea2f, in build/handoff/dpin_adapter_1.1
 
-3. Earlier release 1.1 run (not finished)
+4. Earlier release 1.1 run (not finished)
 =========================================
 
 Commit b8c2059 was cloned into an empty folder at 07:20, its ``build``
@@ -128,7 +164,7 @@ written and the block's 1.1 sign-off had started, while the top's 1.1
 sign-off and the flat timing of 1.1 had not, so that run signed off 1.0
 only.
 
-4. Release 1.0 run
+5. Release 1.0 run
 ==================
 
 Commit 2044256 was cloned into an empty folder, its ``build`` linked to an
@@ -170,7 +206,7 @@ above are the same as full-9's, of the 95 figures of the block's report
 only the simulation's run time differs, and the same holds for the top's
 report against pair-7 and for the flat timing summary.
 
-5. Release bars of 1.0
+6. Release bars of 1.0
 ======================
 
 ``signoff run --release`` was run afterwards on each level in the same
@@ -181,7 +217,7 @@ checkout, each with an ``--out`` of its own, on the builds of this run.
    SIGNOFF PASS dpin_adapter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS dpin_pair: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-6. Checks run after the 1.0 run
+7. Checks run after the 1.0 run
 ===============================
 
 ``make measure-cases``, ``make flat-timing-cases`` and ``make handoff
@@ -194,7 +230,7 @@ targets are not part of ``make signoff``.
 pair-7. A full run of each level with ``--record`` in the same checkout
 afterwards wrote the same file, byte for byte.
 
-7. Earlier run, full-8 and pair-5
+8. Earlier run, full-8 and pair-5
 =================================
 
 Commit d57aec7 was cloned into an empty folder, its ``build`` linked to an
@@ -233,7 +269,7 @@ hold at FF at +8.7 ps, under the 10 ps that shift endpoints keep, so the
 shift session at FF repaired 20 nets and the route session routed every
 signal net again, with 0 markers in 23 minutes.
 
-8. What failed in full-8 and pair-5
+9. What failed in full-8 and pair-5
 ===================================
 
 The block's sign-off failed on its ``record`` check alone: its setup slack
@@ -250,8 +286,8 @@ plan's repair line of 9,000, where full-7 added 8,545. The same shift-mode
 hold margin accounts for the difference (58,628 cells placed against
 55,515). Every other measurement script passed.
 
-9. Not run in full-8 and pair-5
-===============================
+10. Not run in full-8 and pair-5
+================================
 
 ``make measure-cases``, ``make flat-timing-cases`` and ``make
 handoff-cases`` are not part of ``make signoff``. They were run afterwards

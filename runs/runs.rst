@@ -40,6 +40,9 @@ eco-1     2429536       6_final, GDS     +55.0     0      +16.8    0         0  
 eco-2     b8c2059       6_final, GDS     +10.2     0      +16.9    0         0     7,647      56,589
 full-12   ed5ea2f       6_final, GDS     +72.7     0      +19.2    0         0     7,550      55,778
 eco-3     ed5ea2f       6_final, GDS     +10.2     0      +16.9    0         0     7,647      56,589
+full-13   cea8655       6_final, GDS     +72.9     0      +19.2    0         0     n/a        n/a
+eco-4     cea8655       6_final, GDS     +10.2     0      +16.9    0         0     n/a        n/a
+timing-1  working tree  6_final, GDS     +70.5     0      +16.9    n/a       0     n/a        56,508
 ========= ============= ================ ========= ====== ======== ========= ===== ========== ======
 
 Cells of synth-1 are all standard cells of the netlist. Cells of place-4
@@ -89,7 +92,7 @@ limit, and pair-7 from commit 2044256, with the leaf move of
 The timing of full-9 and full-10 is sign-off's.
 
 Full-11 and pair-9 are the 1.0 builds of the clean ``make signoff`` of
-b8c2059 (``make_signoff.rst``, section 3), whose 1.1 sign-off had not
+b8c2059 (``make_signoff.rst``, section 4), whose 1.1 sign-off had not
 finished when the work stopped. Both ended SIGNOFF PASS with the figures of full-10
 and pair-8.
 
@@ -104,6 +107,14 @@ Full-12 and eco-3, with the tops pair-10 and pair-eco-3, were built by one
 section 1). All four ended SIGNOFF PASS. Full-12 reproduces full-10 and
 eco-3 reproduces eco-2, in every sign-off figure but the simulation's run
 time. The timing of full-12 and eco-3 in the table is sign-off's.
+
+Full-13 and eco-4, with the tops pair-11 and pair-eco-4, were built by the
+clean ``make signoff`` of commit cea8655 (``make_signoff.rst``, section 1).
+Their timing in the table is the flow's final report. Timing-1 is the
+1.1.1 ECO on eco-4, built in the working tree by the stage's sessions run
+one by one (``eco_1_1_1.rst``). Its timing is the flow's final report,
+global route was not run again, and its DRC column counts the scratch
+route's markers.
 
 2. Records
 ==========
@@ -130,6 +141,7 @@ The runs that decided something are described in these records:
 * ``make_signoff.rst``: the clean ``make signoff`` runs (full-8 and pair-5, full-10 and pair-8, full-11 and pair-9, full-12 to pair-eco-3).
 * ``hold_cells.rst``: the shift-mode hold margin and the repair line of 9,000 cells (full-8, full-9).
 * ``eco_stage.rst``: the scripted ECO stage on the routed block and the cause of the first attempt's failure (full-6).
+* ``eco_1_1_1.rst``: the release 1.1.1 timing ECO, its tap sizes, the hold buffers it removed and the three route methods (timing-1).
 * ``eco_1_1.rst``: the release 1.1 functional ECO, its goals and the incremental route that was tried (eco-1 to eco-3).
 * ``eco_counter_test.rst``: the bench run and the proof of the 32-bit CNT_PKT, and the mutants of 1.1.
 * ``views_both_modes.rst``: one Liberty per corner with both modes' arcs, against flat timing.

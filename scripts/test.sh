@@ -60,7 +60,8 @@ release_1_0_lane() {
     signoff/dpin_pair.toml --only lock,design,bench,coverage,mutants
 }
 
-# Function of release 1.1, on the patched copy
+# Function of release 1.1, on the patched copy, and the configurations of
+# 1.1.1, whose function is that of 1.1
 release_1_1_lane() {
   step release_1_1 eco_source make eco-source
   step release_1_1 eco_proof scripts/packet_count_proof.sh
@@ -68,6 +69,10 @@ release_1_1_lane() {
     signoff/dpin_adapter_1_1.toml --only lock,design,bench
   step release_1_1 pair_1_1_function signoff_step build/ci/pair_1_1_function \
     signoff/dpin_pair_1_1.toml --only lock,design,bench
+  step release_1_1 adapter_1_1_1_design signoff_step build/ci/adapter_1_1_1_design \
+    signoff/dpin_adapter_1_1_1.toml --only lock,design
+  step release_1_1 pair_1_1_1_design signoff_step build/ci/pair_1_1_1_design \
+    signoff/dpin_pair_1_1_1.toml --only lock,design
 }
 
 lanes=(flow release_1_0 release_1_1)
@@ -105,9 +110,9 @@ for lane in "${lanes[@]}"; do
   done <"build/ci/$lane.status"
 done
 
-# Ten steps are expected. A lane that stopped early leaves fewer lines.
-if [ $((passed + failed)) -ne 10 ]; then
-  echo "only $((passed + failed)) of 10 steps reported"
+# Twelve steps are expected. A lane that stopped early leaves fewer lines.
+if [ $((passed + failed)) -ne 12 ]; then
+  echo "only $((passed + failed)) of 12 steps reported"
   failed=$((failed + 1))
 fi
 

@@ -17,31 +17,35 @@ gds   = "$results/6_final.gds"
 # ECO goals
 # ----------------------------------------------------------------------------
 
-# Set before the routed run from the plan and the routing method (see the
-# 1.1.1 run record).
+# Set before the sign-off run from the records of the change and repair
+# sessions and the scratch route (see the 1.1.1 run record): 6 hold cells
+# and room for the one hold round after the route, the 87 removed hold
+# buffers, the 2 resized taps, which are the only cells free to move, the
+# 96 routed nets with room for neighbours, and the 60 ps setup margin that
+# the plan asks for, below the 70.5 ps of the routed estimate.
 [[goal]]
 figure = "cells_added"
-max    = 0
+max    = 20
 
 [[goal]]
 figure = "cells_removed"
-max    = 0
+max    = 87
 
 [[goal]]
 figure = "cells_resized"
-max    = 0
+max    = 2
 
 [[goal]]
 figure = "cells_moved"
-max    = 0
+max    = 2
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 0
+max    = 150
 
 [[goal]]
 figure = "setup_slack_ns"
-min    = 0
+min    = 0.060
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -12,7 +12,9 @@ register-file macros, six regional clock gates), which the top level
 Release 1.1 widens the per-stream packet counter CNT_PKT to 32 bits and
 sets ID to `32'h4450_0101`. It is built as an ECO on the routed block of
 release 1.0: the 1.0 RTL and flow scripts stay as they are, and `eco/`
-holds the RTL, model and bench patches and the ECO stage.
+holds the RTL, model and bench patches and the ECO stage. Release 1.1.1,
+in progress, is a timing ECO on the routed 1.1 block with the same
+function (`eco/timing.mk`).
 
 ![dpin_adapter, routed, M2 to M7, regions and macros labelled (run full-10, drawn by flow/dpin_adapter/routed_image.py)](runs/routed_small.png)
 
@@ -27,14 +29,17 @@ command. It lints the RTL, runs the testbench, takes `dpin_adapter` through
 global placement, holds the placed block to the floorplan and scan rules,
 and runs the sign-off tool on both levels: `lock`, `design`, `bench`,
 `coverage` and `mutants` of 1.0, `lock`, `design` and `bench` of 1.1 on the
-patched copy, the proof of the 32-bit counter, and `--early` on the placed
-block and on the top's synthesized netlist.
+patched copy, `lock` and `design` of both 1.1.1 configurations, the proof
+of the 32-bit counter, and `--early` on the placed block and on the top's
+synthesized netlist.
 
 The steps run in three lanes side by side (the flow, the function of 1.0,
-the function of 1.1), and each sign-off run takes four threads. In a clean
-clone of commit eeb9bed, with an empty HOME, the command passed all ten
-steps in 19 minutes 37 seconds on this machine, while a clean `make
-signoff` ran beside it.
+the function of 1.1 with the 1.1.1 configurations), and each sign-off run
+takes four threads. In a clean clone of commit eeb9bed, with an empty
+HOME, the command passed all ten steps of that commit in 19 minutes 37
+seconds on this machine, while a clean `make signoff` ran beside it. The
+two 1.1.1 steps were run by hand and passed; the twelve steps together
+have not yet been timed in a clean clone.
 
 `make signoff` rebuilds both levels of 1.0 from a clean checkout to GDS,
 with the timing ECO stage, runs the 1.1 functional ECO on the 1.0 block,
@@ -42,7 +47,7 @@ and runs the full sign-off of each level of both releases, the measurement
 scripts, the proof of the 32-bit counter and the flat timing script. It was
 run as one command (`make -k -j3 signoff`) in a clean clone of ed5ea2f with
 an empty build folder, in 2 hours 51 minutes, and ended with exit status 0
-(`runs/make_signoff.rst`, section 1). `make handoff VERSION=1.0 RUN=NAME`
+(`runs/make_signoff.rst`, section 2). `make handoff VERSION=1.0 RUN=NAME`
 then builds the 1.0 hand-off package under `build/handoff`, and
 `VERSION=1.1` the 1.1 package from the ECO's database. The 1.0 package was
 built from full-10: its clock table by region and gated share are in
@@ -50,6 +55,32 @@ built from full-10: its clock table by region and gated share are in
 and its contents and checksums in `doc/release_notes.rst`. The 1.1 package
 was built from eco-3 of the clean run, with its clock table and pin map in
 `doc/handoff/1.1/`.
+
+## Release 1.1.1, in progress
+
+Release 1.1 gave away most of the block's setup margin to two tap buffers
+of its change, and its repair line is over the limit once the ECO's own
+buffers are counted. The 1.1.1 stage (`runs/eco_1_1_1.rst`) sizes the
+taps from an STA survey at SS and FF in both modes, removes the 1.1 hold
+buffers that serve no register of the change and keep their floors
+without them, repairs hold only on the paths that it changed, and routes
+only the changed nets, in a scratch session where every other net is
+special wiring. Run timing-1 was built on eco-4 in the working tree with
+the stage's sessions run one by one.
+
+| Target | Limit | Measured | Run | Status |
+|---|---|---|---|---|
+| Routed setup, `func`, SS | at least +60 ps (plan), 1.0's +72.7 ps aimed at | +70.5 ps (flow's final report) | timing-1 | met |
+| Routed hold, `func`, FF | no miss | +16.9 ps (flow's final report) | timing-1 | met |
+| Clock, hold and repair cells, block, ECO buffers counted | at most 9,000 | 8,986 (1.1: 9,067) | `scripts/macro_hold`, timing-1 | met |
+| Cells resized / removed / added / moved | the plan only | 2 taps / 87 hold buffers of 1.1 / 6 hold cells / 2 taps, 8.4 um at most | stage records, timing-1 | met |
+| Nets rerouted | only the changed nets | 96 of 57,836; the other 57,740 keep their wires | `eco/rerouted_nets.py`, timing-1 | met |
+| Insertion / skew, `core_clk`, SS; gating; SLVT | as 1.1 | 308.6 / 47.8 ps; 99.76%; 24.33% | measurement scripts, timing-1 | met |
+| Block sign-off | SIGNOFF PASS | see `runs/eco_1_1_1.rst`, section 6 | timing-1 | open |
+| Top sign-off, flat timing, hand-off, clean `make signoff` | SIGNOFF PASS, pass | not run | none | open |
+
+An integrator should take release 1.1 until 1.1.1 has passed its clean
+`make signoff`. The picture `runs/eco_1_1_1_cells.png` marks the changes.
 
 ## Release 1.1
 
@@ -81,7 +112,7 @@ The ECO's own goals were set before the run from the size of the change.
 | Insertion delay, `cfg_clk` / `rx_clk`, SS | at most 420 / 350 ps | 326.0 / 155.3 ps | `scripts/clock_table`, eco-3 | met |
 | `core_clk` flops behind a regional gate | at least 85% | 99.76% (6,187 of 6,202) | `scripts/gating_share`, eco-3 | met |
 | SLVT share of cells | at most 32% | 24.30% of 56,589 | `scripts/vt_mix`, eco-3 | met |
-| Clock, hold and repair cells, block | at most 9,000 | 8,991 | `scripts/macro_hold`, eco-3 | met, 9 to spare |
+| Clock, hold and repair cells, block | at most 9,000 | 9,067 with the 72 tap and 4 scan enable buffers of the ECO (8,991 was reported when the count left them out) | `scripts/macro_hold`, eco-4 | missed, listed in `signoff/pending` |
 | Static IR drop in the block | at most 1.3% | 1.03% | sign-off `ir`, eco-3 | met |
 | Scan chains flushed, four-state reset, latency | every chain, none unknown, 9 cycles | 20 of 20, none, 7 | measurement scripts, eco-3 | met |
 | CNT_PKT across 16 bits; 32-bit saturation | the bench run and the proof pass | `packet_count` passes and fails on 1.0; proof passes | bench, `scripts/packet_count_proof.sh`, clean run | met |
@@ -149,19 +180,23 @@ clean checkout of ed5ea2f built 1.0 from the RTL and signed it off again
 dpin_adapter_1_1: 30 passed` and `SIGNOFF PASS dpin_pair_1_1: 31 passed`
 (pair-eco-3). Every measurement script passed on eco-3, and flat timing of
 1.1 passed in both modes at SS and FF (`runs/make_signoff.rst`, section
-1). The run repeats the figures of eco-2 and pair-eco-2, which had been
+2). The run repeats the figures of eco-2 and pair-eco-2, which had been
 recorded in `runs/signoff.csv` beforehand. `signoff run --release` then
 passed on both 1.1 configurations on the same builds, and `make handoff
 VERSION=1.1 RUN=eco-3` in the same checkout built the package listed in
-`doc/release_notes.rst`. `signoff/pending` is empty. Open for 1.1:
+`doc/release_notes.rst`. The clean run of cea8655 repeated 1.0 and 1.1
+(full-13, pair-11, eco-4, pair-eco-4) with the same verdicts and timing,
+without the `lock` check (`runs/make_signoff.rst`, section 1).
+`signoff/pending` holds one row, the repair line of 1.1. Open for 1.1:
 
 - Setup at SS fell to +10.2 ps on a path through a BUFx2 tap of the change
   (`runs/eco_1_1.rst`, section 6). A probe in OpenSTA on eco-2's
   parasitics, with the 18 taps of 8 loads or more sized up, gave +70.7 ps
   (estimate). The ECO stage does not size the taps.
-- The repair line is met with 9 cells to spare (8,991 of 9,000), because
-  the ECO's shift-mode session at FF added 194 hold buffers across the
-  block.
+- The repair line is missed: 9,067 cells against 9,000 once the ECO's 72
+  tap and 4 scan enable buffers are counted by their mark. It was reported
+  as 8,991 with a count that left them out. The ECO's shift-mode session at
+  FF had added 194 hold buffers across the block.
 - The incremental route of the ECO's nets stopped on DRT-1231 four times,
   so the block was routed again from its kept guides (28,221 nets changed
   their wires).
@@ -174,8 +209,8 @@ dpin_pair: 30 passed`, every measurement script passed, and flat timing
 passed in both modes at SS and FF. `signoff run --release` then passed on
 both levels on the same builds, and release 1.0 is recorded at that
 commit in `doc/release_notes.rst`. The clean run of ed5ea2f signed 1.0 off
-again at both levels with the same figures (full-12, pair-10).
-`signoff/pending` is empty.
+again at both levels with the same figures (full-12, pair-10). No item
+of 1.0 is pending.
 
 The RTL is frozen at commit 1caed9d. Two changes followed, each with its
 reason: the joint-reset fault that the gate simulation found (1b3ab41,
