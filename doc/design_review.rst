@@ -441,7 +441,8 @@ working tree on eco-4 (``runs/eco_1_1_1.rst``).
 Case  Figure or result                                             State
 ===== ============================================================ ========
 T-1   the scratch method routed the 96 changed nets with 0         open
-      markers and kept the wires of the other 57,740; the retry
+      markers and kept the wires of the other 57,740, but sign-off
+      found 25 spacing violations against held nets; the retry
       and incremental methods passed on a copy with 6 nets (34.1
       and 46.1 min) and were not run on the block; ``goals`` of
       the 1.1.1 sign-off is in the run record

@@ -46,11 +46,12 @@ endef
 # Survey and plan
 # ----------------------------------------------------------------------------
 
-# Four one-corner sessions side by side on the 1.1 database and its SPEF
+# Four one-corner sessions side by side on the 1.1 database and its SPEF,
+# two threads each
 TIMING_SESSIONS = func:slow func:fast shift:slow shift:fast
 
 define timing_survey
-$(TIMING_RUN) run RUN_SCRIPT=$(ROOT)/eco/timing_survey.tcl RUN_LOG_NAME_STEM=5_0_survey_$(1)_$(2) CORNERS=$(2) \
+$(TIMING_RUN) run RUN_SCRIPT=$(ROOT)/eco/timing_survey.tcl RUN_LOG_NAME_STEM=5_0_survey_$(1)_$(2) CORNERS=$(2) NUM_CORES=2 \
   DPIN_ECO_MODE=$(1) DPIN_ECO_SDC=$(ROOT)/$(if $(filter shift,$(1)),constraints/dpin_adapter_shift.sdc,$(SDC_FILE)) \
   DPIN_ECO_INPUT=$(ECO_RESULTS)/6_final.odb DPIN_ECO_SPEF=$(ECO_RESULTS)/6_final.spef \
   DPIN_SURVEY_OUT=$(TIMING_HOME)/survey_$(1)_$(2).tsv > /dev/null \

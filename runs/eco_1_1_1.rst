@@ -136,6 +136,20 @@ keep the wires of eco-4, byte for byte in the DEF
    route scratch: 0 DRC markers
    rerouted_nets: 96 of 57836 signal nets differ, 57740 kept their wires
 
+Sign-off then found what the scratch session's router had not: 25
+spacing violations, each between one of the 96 routed nets and a held
+net (corner spacing on M2 and M3, end of line on M4). The router checked
+its new wires against the special wiring for short and plain spacing
+only. The violations are listed in ``signoff/pending``. A repair pass of
+the router on the spliced database, with only those nets open, is the
+next step.
+
+.. code-block:: text
+
+   FAIL  routing      5 of 10 items passed, 1817 s
+           fail rules/Corner_Spacing/M3: 12 in .../routing/violations.txt
+           fail rules/Lef58EolKeepOut/M4: 6 in .../routing/violations.txt
+
 The retry and incremental methods were not run on the block in this work,
 because each took over half an hour on the copy. nets_rerouted was set
 for the scratch method only.
@@ -177,8 +191,23 @@ nets rerouted against the start     n/a           28,221        96
 
 Cells of the repair line count the ECO buffers by their mark. 1.1 was
 reported as 8,991 before the count took them in (T-4 of the design
-review). Sign-off figures of timing-1 are in ``signoff.csv`` once its
-run ends. The picture ``eco_1_1_1_cells.png`` marks the resized taps, the
+review).
+
+The first sign-off run of timing-1 failed ``frozen``, because the except
+list named the six added hold cells as well, and the check finds no change
+for them: logic allows buffers, and no start cell moved for them. The run
+was stopped, the hold cells were taken out of the generated list, and the
+run was started again. The second run passed ``frozen`` and 21 other
+checks and failed ``routing`` (section 4). It was stopped before ``drc``,
+``ir``, ``gatesim``, ``goals`` and ``record`` had run, because the work
+stopped, so ``signoff.csv`` holds no 1.1.1 row yet. The top's sign-off
+was started on the 1.1.1 views and stopped unfinished for the same
+reason.
+
+.. code-block:: text
+
+   FAIL  frozen       6 of 7 items passed, 318 s
+           fail listed: 6 frozen.except names that match no change: u_packet_buffer.g_bank[0].u_sram.hold_eco_13937, ... The picture ``eco_1_1_1_cells.png`` marks the resized taps, the
 removed hold buffers, the added hold cells and the rerouted nets.
 
 7. The 1.1 start
@@ -205,5 +234,7 @@ read N/A at all four, and the run does not count as the release run.
 * The retry and incremental methods were tried on the copy only.
 * The hold estimate of a removed buffer missed by 8 ps at one merged net,
   which the repair session then mended with six cells.
-* The top of 1.1.1, its views in the top, flat timing of 1.1.1 and the
-  hand-off package were not built.
+* The 1.1.1 views and the top's merged GDS were built, but the top's
+  sign-off, flat timing of 1.1.1 and the hand-off package were not
+  finished.
+* The goals were not judged, because the sign-off run was stopped first.

@@ -76,8 +76,8 @@ the stage's sessions run one by one.
 | Cells resized / removed / added / moved | the plan only | 2 taps / 87 hold buffers of 1.1 / 6 hold cells / 2 taps, 8.4 um at most | stage records, timing-1 | met |
 | Nets rerouted | only the changed nets | 96 of 57,836; the other 57,740 keep their wires | `eco/rerouted_nets.py`, timing-1 | met |
 | Insertion / skew, `core_clk`, SS; gating; SLVT | as 1.1 | 308.6 / 47.8 ps; 99.76%; 24.33% | measurement scripts, timing-1 | met |
-| Block sign-off | SIGNOFF PASS | see `runs/eco_1_1_1.rst`, section 6 | timing-1 | open |
-| Top sign-off, flat timing, hand-off, clean `make signoff` | SIGNOFF PASS, pass | not run | none | open |
+| Block sign-off | SIGNOFF PASS | `routing` fails: 25 spacing violations between the 96 routed nets and held nets; 22 checks passed, among them `frozen`, `equiv`, `rtl`, `slack`, `lvs`, `bench`, `coverage`; `drc`, `ir`, `gatesim`, `goals` were not reached when the run was stopped | timing-1 | open, listed in `signoff/pending` |
+| Top sign-off, flat timing, hand-off, clean `make signoff` | SIGNOFF PASS, pass | the 1.1.1 views and the top's GDS were built; the top's sign-off was started and stopped unfinished; the rest not run | timing-1 | open |
 
 An integrator should take release 1.1 until 1.1.1 has passed its clean
 `make signoff`. The picture `runs/eco_1_1_1_cells.png` marks the changes.
