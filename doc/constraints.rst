@@ -72,7 +72,8 @@ built. Before the tree it counts from the ideal clock edge. The block's PHY
 inputs are the exception. They count from the ``rx_clk`` pin, as the top's
 PHY budget counts from its clock port, so the block closes their hold
 against its own ``rx_clk`` tree and the hold cells sit beside its input
-flops. Every minimum delay is 0 at both levels. Every input, clocks included, is driven by a
+flops. Every minimum is 0 except that of the block's AXI inputs, -80 ps
+(section 3.4). Every input, clocks included, is driven by a
 ``BUFx2_ASAP7_75t_L``, and every output is loaded with 4 fF. The top's
 budgets that are not locked, and every block budget, stand as
 ``[[timing.port]]`` entries in the level's sign-off configuration.

@@ -141,7 +141,8 @@ The stand-alone SDC files of the package time the block with the budgets
 below, in ps. Every delay counts from the register clock pin nearest the
 mean arrival of its clock at the block's registers, named in the SDC as a
 reference pin, except the PHY inputs, which count from the ``rx_clk`` pin.
-Every minimum is 0. Every input is driven by a
+Every minimum is 0 except that of the block's AXI inputs, -80 ps
+(Arda-DPIN Timing Constraints, section 3.4). Every input is driven by a
 ``BUFx2_ASAP7_75t_L`` and every output is loaded with 4 fF. The budgets
 are derived in Arda-DPIN Timing Constraints, section 3.
 
@@ -161,9 +162,7 @@ shift every data input and output ``scan_clk`` 2107 input and
                                                output
 ===== =========================== ============ ============== =====================================
 
-A bound is a maximum delay that ignores clock latency. The ``rx_data`` and
-``rx_valid`` budget will count from the ``rx_clk`` pin in place of the mean
-register arrival from the next routed run, so its value is not final.
+A bound is a maximum delay that ignores clock latency.
 
 The reference pins were resolved at the SS corner. At FF, sign-off picks its
 reference pins afresh, and in run full-6 the SS pins lie 1.0 to 1.7 ps ahead

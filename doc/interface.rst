@@ -45,10 +45,15 @@ Port                    Dir   Width  Clock        Meaning
 ``axi_rresp``           out   2      ``cfg_clk``  OKAY (0) or SLVERR (2)
 ``axi_rvalid``          out   1      ``cfg_clk``
 ``axi_rready``          in    1      ``cfg_clk``
-``cfg_phase``           out   1      core         high in the core cycle that ends on a ``cfg_clk`` rising edge
+``cfg_phase``           out   1      core         high in a core cycle that ends on a ``cfg_clk`` rising edge, and in reset (below)
 ``status_irq``          out   1      core         any enabled sticky flag is set
 ``status_link_up``      out   1      core         all four lanes are in block lock
 ======================= ===== ====== ============ =============================================================
+
+While both ``core_rst_n`` and ``cfg_rst_n`` are asserted, and in the core
+cycle that ends on the first edge after their release, ``cfg_phase`` is high
+although ``cfg_clk`` does not rise. The AXI port is closed then, and the
+top's ``cfg_phase`` register is held low by its reset.
 
 The PHY ports are on the west edge, the transport ports and ``pkt_ready``
 on the east edge, the AXI ports, ``cfg_rst_n`` and the status ports on the
@@ -68,9 +73,9 @@ Each copy's transport port passes a two-entry valid/ready register slice at
 the top, so the top's ``aN_pkt_*`` ports are ordinary valid/ready ports with
 one more cycle of latency. No beat is lost or repeated when ``pkt_ready``
 falls. ``aN_cfg_phase`` passes one register and is inverted, so it keeps its
-meaning at the top's ports, and it is low while the top's reset
-(``core_rst_n``) is in effect. The AXI, PHY and status ports pass straight to
-the copies.
+meaning at the top's ports. ``aN_cfg_phase`` is low from the third
+``core_clk`` edge after ``core_rst_n`` asserts until the top's reset ends. The AXI, PHY and status ports pass straight
+to the copies.
 
 3. Transport port
 =================
@@ -105,6 +110,8 @@ The port is an AXI4-Lite slave on ``cfg_clk``. Its rules are listed below.
   map gives SLVERR, and a read of it returns 0.
 * A write with ``axi_wstrb`` other than ``4'b1111`` is refused with SLVERR
   and changes nothing.
+* A write to ID, PARAMS, STATUS or ACTIVE is answered OKAY and changes
+  nothing.
 * A read and a write accepted at the same edge are independent. A read of
   the register that the write changes returns the value before the write.
 * Every output changes only at a rising edge of ``cfg_clk``, except that the
@@ -148,8 +155,8 @@ Address      Name       Access Fields
 RW0 marks a counter. CNT_PKT saturates at ``32'hFFFF_FFFF`` and the other
 counters at ``16'hFFFF``, and any write clears them. At the full rate of one
 stream (about 38 million packets a second at the reset LEN of 252 bytes),
-CNT_PKT saturates after about 110 s. A write to LEN with a value that is not a multiple of 4 from 4 to 256
-is refused with SLVERR. A write to SHADOW while SWAP_ARMED or LOAD_PENDING is
+CNT_PKT saturates after about 110 s. A write to LEN whose bits 8:0 are not a multiple of 4 from 4 to
+256 is refused with SLVERR. A write to SHADOW while SWAP_ARMED or LOAD_PENDING is
 set is refused with SLVERR. ``status_irq`` is high while any bit of IRQ is set
 together with its bit in IRQ_EN.
 
@@ -198,6 +205,7 @@ ARM together with DISARM in one write                 DISARM wins and nothing is
 LOAD together with ARM in one write                   both are recorded, and the next header loads
 ARM while a swap is armed                             no change
 DISARM in the cycle of the swap                       the swap takes effect and the arm is clear
+DISARM while a load is pending                        SWAP_ARMED clears, the load stays pending
 an MTP header with ACT while armed and a load pending one copy is made and both clear
 SHADOW write accepted while the swap occurs           refused with SLVERR, since the arm was set
 stream enable set during a drain                      acted on when the drain ends

@@ -106,7 +106,8 @@ after 64 consecutive valid sync headers. A lane in lock counts invalid
 headers in consecutive windows of 64 half blocks and leaves lock when a
 window reaches 16 invalid headers. Any invalid header while out of lock
 restarts the count of 64. The lock-loss counter increments once for each
-lane that leaves lock, also when several lanes leave in the same cycle. A lane's lock is cleared by ``rx_rst_n``.
+lane that leaves lock, also when several lanes leave in the same cycle. A
+lane's lock is cleared by ``rx_rst_n``, which is not counted as a lock loss.
 
 3.3 Scrambler
 -------------
@@ -132,7 +133,8 @@ Lane Seed
 
 The register is loaded with its lane's seed by a scrambler reset half block,
 by ``rx_rst_n`` and when the lane leaves lock. Control half blocks neither
-use nor advance it.
+use nor advance it. A half block with an invalid header neither uses nor
+advances the register.
 
 3.4 Link words
 --------------
@@ -143,8 +145,8 @@ bits 64n+63 to 64n of the word. Only link words are written to the FIFO.
 
 A cycle in which every locked lane carries a control half block writes
 nothing. This is how fill and scrambler resets are removed. A cycle in which
-all lanes are in lock but some carry data and others control half blocks
-writes nothing and increments the framing-error counter.
+all lanes are in lock but some carry data and the others control or invalid
+half blocks writes nothing and increments the framing-error counter.
 
 3.5 Time slots and the MTP
 --------------------------
@@ -176,7 +178,8 @@ with the next word.
 
 The link is lost when MTP lock is lost, when the FIFO is flushed or when a
 lane leaves block lock. ``status_link_up`` is high while all four lanes are
-in block lock, after synchronization to ``core_clk``.
+in block lock, after synchronization to ``core_clk``. A link loss also ends
+MTP lock, and the search starts again with the next word that is read.
 
 3.7 Transport packets
 ---------------------
@@ -362,7 +365,9 @@ whose ACT does not come.
 
 Software can also request a load. The slot mapper then copies the shadow
 bank at the next MTP header whether or not it carries ACT. This recovers the
-table after a core reset, when the source has no reason to send ACT. While a
+table after a core reset, when the source has no reason to send ACT. DISARM
+clears SWAP_ARMED only. A pending LOAD stays until the next MTP header or
+``core_rst_n``. While a
 swap is armed or a load is pending, a write to the shadow bank is refused
 with SLVERR and changes nothing.
 
@@ -394,7 +399,7 @@ whose packets have not yet been formed.
 The FIFO holds 64 words. A link word that arrives when the FIFO is full is
 dropped, the FIFO-drop counter increments and the sticky flag FIFO_DROP is
 set. This cannot happen at the stated rates, except while the read side is
-flushed or stopped.
+stopped.
 
 6. Streams
 ==========
@@ -489,8 +494,10 @@ The divider is reset only while both ``core_rst_n`` and ``cfg_rst_n`` are
 asserted, so either reset alone leaves ``cfg_clk`` running. In reset it holds
 ``cfg_clk`` high. When both resets are released between two ``core_clk``
 rising edges, ``cfg_clk`` falls at the first of the edges that follow and
-rises at the second, so the core cycle that ends on that second edge is the
-first in which ``cfg_phase`` is high.
+rises at the second. While both resets are asserted, and in the core cycle
+that ends on the first edge after their release, ``cfg_phase`` is high
+although ``cfg_clk`` does not rise. The AXI port is closed then, and the
+top's ``cfg_phase`` register is held low by its reset.
 
 Because ``cfg_clk`` is stopped while both resets are asserted, the
 ``cfg_clk`` registers are cleared only by its first edges after the release,
@@ -541,7 +548,8 @@ follows.
 A reset pulse of one cycle is held by the flags and states above until the
 flush completes. If ``rx_clk`` stops during ``rx_rst_n`` the core side stays
 in FLUSH until ``rx_clk`` runs again. Both pointers cross as Gray codes
-through two-flip-flop synchronizers.
+through two-flip-flop synchronizers. Words lost to a flush are not counted
+as FIFO drops.
 
 8. Clocking
 ===========
