@@ -253,7 +253,8 @@ signoff-adapter: gds
 	$(call stage,signoff,$(SIGNOFF_FILES),$(ROOT)/build/signoff/dpin_adapter_full/report.json,\
 	  signoff run signoff/dpin_adapter.toml --out build/signoff/dpin_adapter_full,gds)
 
-signoff: gds views measure signoff-adapter
+# Release 1.0 at both levels. make signoff builds the current release.
+signoff-1-0: gds views measure signoff-adapter signoff-pair
 
 check-place: place
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/check_place.py RUN_LOG_NAME_STEM=3_9_check_place \
@@ -314,11 +315,10 @@ test:
 # The top level's targets
 -include flow/dpin_pair/pair.mk
 
+# Release 1.2, a new layout of the 1.0 RTL with the 1.1 and 1.2 patches.
+# The stages of the ECO releases 1.1 and 1.1.1 (eco/eco.mk, eco/timing.mk)
+# stay in the tree and run at commit ce71f43.
+-include release_1_2/release.mk
+
 # The hand-off package
 -include flow/handoff.mk
-
-# Release 1.1, a functional ECO on the 1.0 database
--include eco/eco.mk
-
-# Release 1.1.1, a timing ECO on the 1.1 database
--include eco/timing.mk

@@ -158,10 +158,11 @@ R2-4  high     ``core_rst_n`` clears the active bank,   A LOAD command copies th
                changes its allocation.
 
 R2-5  medium   A stream disabled while the link is down Link loss counts as an MTP boundary for  ``streams``, with a stop
-               waits for an MTP boundary that never     stopping. ``cfg_rst_n`` and ``rx_rst_n`` while the link is down
-               comes, so it neither drains nor stops.   open no gate, and ``core_rst_n`` opens
-               Which resets open the regional gates is  all six (datasheet 6.2 and 6.3).
-               not defined.
+               waits for an MTP boundary that never     stopping, and from release 1.2 so does   while the link is down;
+               comes, so it neither drains nor stops.   the end of an MTP that no word follows.  ``stop_idle`` (1.2), with
+               Which resets open the regional gates is  ``cfg_rst_n`` and ``rx_rst_n`` open no   ``rx_valid`` low and with
+               not defined.                             gate, and ``core_rst_n`` opens all six   fill only
+                                                        (datasheet 6.2 and 6.3).
 
 R2-6  high     With ``core_rst_n`` and ``cfg_rst_n``    A port-enable flip-flop, cleared         ``reset_both``
                both asserted the divider is held and    asynchronously, masks every AXI ready
@@ -336,20 +337,21 @@ gives the state after the runs of release 1.1.
 Case  Severity Failing case                             Fix                                      Covered by
 ===== ======== ======================================== ======================================== ===========================
 CNT-1 high     One stream at UHBR20 carries about 38    CNT_PKT[s] holds 32 bits and saturates   bench run
-               million packets a second at LEN 252, so  at ``32'hFFFF_FFFF``, about 110 s at the ``packet_count``, which fails
-               the 16-bit CNT_PKT saturates after about full rate. ID reads ``32'h4450_0101``.   on the 1.0 RTL; the
-               1.7 ms and a read once a frame always                                             saturation proof
+               million packets a second at LEN 252, so  at ``32'hFFFF_FFFF``, about 110 s at     ``packet_count``, which
+               the 16-bit CNT_PKT saturates after about the full rate. ID reads                  fails on the 1.0 RTL; the
+               1.7 ms and a read once a frame always    ``32'h4450_0101``.                       saturation proof
                returns ``16'hFFFF``.                                                             (``runs/eco_counter_test.rst``)
-E-1   high     The top is signed off again with the     The top has a 1.1 configuration and      ``levels`` and ``bench`` of
-               1.1 views, but its design file lists the design file of its own, with the patched the 1.1 top
-               1.0 RTL, so ``levels`` fails and the     copy, the 1.1 views and GDS and the 1.1
-               top's bench runs 16-bit counters.        block run. The 1.0 files stay.
+E-1   high     The top is signed off again with the     The top has a 1.1 configuration and      ``levels`` and ``bench``
+               1.1 views, but its design file lists the design file of its own, with the         of the 1.1 top
+               1.0 RTL, so ``levels`` fails and the     patched copy, the 1.1 views and GDS and
+               top's bench runs 16-bit counters.        the 1.1 block run. The 1.0 files stay.
 E-2   high     A repairing session writes back the      Extraction runs in a session that writes ECO run record
-               database that it extracted, OpenRCX has  only the SPEF, repair reads the         (``runs/eco_1_1.rst``);
+               database that it extracted, OpenRCX has  only the SPEF, repair reads the          (``runs/eco_1_1.rst``);
                rewritten the wires, and the kept wires  unextracted database with it, and the    routing, DRC and LVS of 1.1
                then read back with hundreds of          route takes only the nets without wires.
-               thousands of markers.                    If that fails, its cause is recorded and
-                                                        the block is routed from the kept guides.
+               thousands of markers.                    If that fails, its cause is recorded
+                                                        and the block is routed from the kept
+                                                        guides.
 E-3   medium   runs/signoff.csv has no rows for the 1.1 Each 1.1 configuration runs in full with ``record`` in the clean
                configurations, so ``record`` fails in   ``--record`` before the clean run.       ``make signoff``
                the clean run and make stops.
@@ -381,7 +383,7 @@ E-1   the 1.1 top reads the patched copy, the 1.1 views and GDS;   closed
       its ``levels`` check passes on pair-eco-3
 E-2   extraction writes only the SPEF; the incremental route of    closed,
       the open nets stopped four times on DRT-1231, so the block   routed
-      is routed from its kept guides (``runs/eco_1_1.rst``,       from the
+      is routed from its kept guides (``runs/eco_1_1.rst``,        from the
       section 4); 0 markers, DRC and LVS pass                      guides
 E-3   both 1.1 configurations ran in full with ``--record``, and   closed
       ``record`` passed at both levels in the clean run

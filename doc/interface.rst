@@ -132,7 +132,7 @@ LOAD_PENDING and sets SWAP_DONE.
 ============ ========== ====== ==========================================================
 Address      Name       Access Fields
 ============ ========== ====== ==========================================================
-``0x000``    ID         RO     ``32'h4450_0101``, fields in the table below
+``0x000``    ID         RO     ``32'h4450_0102``, fields in the table below
 ``0x004``    PARAMS     RO     [2:0] ``NUM_STREAMS``
 ``0x008``    CTRL       RW     [3:0] STREAM_EN, [8] INGRESS_ON (reset 1)
 ``0x00C``    STATUS     RO     [3:0] STOPPED, [7:4] LANE_LOCK, [8] LINK_UP, [9] MTP_LOCK,
@@ -167,17 +167,24 @@ Bits      Value     Meaning
 ========= ========= =========================================================
 [31:16]   ``4450``  block code, ASCII "DP"
 [15:8]    ``01``    major revision
-[7:0]     ``01``    minor revision, ``00`` in release 1.0
+[7:0]     ``02``    minor revision, ``00`` in release 1.0 and ``01`` in 1.1
 ========= ========= =========================================================
 
-Release 1.0 differs from this description in two registers only. Its ID
-reads ``32'h4450_0100``, and its CNT_PKT[s] holds 16 bits ([15:0]), saturates
-at ``16'hFFFF`` and reads 0 in bits 31 to 16. Every other register and port
-is the same in both releases.
+Release 1.1 differs from this description in its ID, which reads
+``32'h4450_0101``, and in the registers that it leaves frozen while the
+ingress gate is closed (datasheet, section 6.3): ``status_irq``,
+``status_link_up``, STATUS.LANE_LOCK, LINK_UP, MTP_LOCK and the swap state.
+Release 1.0 also reads ``32'h4450_0100`` in ID, and its CNT_PKT[s] holds 16
+bits ([15:0]), saturates at ``16'hFFFF`` and reads 0 in bits 31 to 16. The
+ports are the same in all three releases.
 
 The registers on ``cfg_clk`` are CTRL, IRQ_EN, HOP, LEN and SHADOW. The
 registers on ``core_clk`` are STATUS, IRQ, the counters, ACTIVE, and the
-swap state behind SWAP. A ``core_clk`` register is read over a timed path,
+swap state behind SWAP. STATUS.LANE_LOCK and LINK_UP, ``status_irq`` and
+``status_link_up`` are on the ungated ``core_clk`` and follow while the
+ingress gate is closed, while STATUS.MTP_LOCK reads 0 then. A SWAP command
+opens the ingress gate, which stays open while a swap is armed or a load is
+pending. A ``core_clk`` register is read over a timed path,
 and a write to it reaches it in the core cycle that ends on the next
 ``cfg_clk`` rising edge.
 

@@ -112,24 +112,26 @@ lane's lock is cleared by ``rx_rst_n``, which is not counted as a lock loss.
 3.3 Scrambler
 -------------
 
-Data half blocks are descrambled with a 23-bit linear feedback shift
-register of polynomial x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1. The register
-state s[22:0] produces one key bit per payload bit, in the order of the
-payload bits (byte 0 bit 0 first). For each bit the key is s[22] and the
-state then shifts as s <= {s[21:0], s[22] ^ s[20] ^ s[15] ^ s[7] ^ s[4] ^
-s[1]}. The descrambled bit is the received bit XOR the key, so each data half
-block advances the register by 64 steps.
+Data half blocks are descrambled with the 23-bit register of DisplayPort
+2.1 128b/132b, which is that of PCIe 3.0 128b/130b: polynomial x^23 + x^21 +
+x^16 + x^8 + x^5 + x^2 + 1 in Galois form. The register state s[22:0]
+produces one key bit per payload bit, in the order of the payload bits (byte
+0 bit 0 first). For each bit the key is s[22], and the state then steps as
+s[0] <= s[22], s[i] <= s[i-1] ^ s[22] for i = 2, 5, 8, 16 and 21, and s[i] <=
+s[i-1] for every other i. The descrambled bit is the received bit XOR the
+key, so each data half block advances the register by 64 steps.
 
-The lane seeds are given below.
+The lane seeds and the first eight key bytes after a seed load (byte 0
+first, bit 0 of each byte first) are given below.
 
-==== ==============
-Lane Seed
-==== ==============
-0    ``23'h1DBFBC``
-1    ``23'h0607BB``
-2    ``23'h1EC760``
-3    ``23'h18C0DB``
-==== ==============
+==== ============== =============================
+Lane Seed           Key bytes 0 to 7
+==== ============== =============================
+0    ``23'h1DBFBC`` ``6C BD 94 98 53 C6 D8 CE``
+1    ``23'h0607BB`` ``F0 57 4C 91 4C A1 AC 56``
+2    ``23'h1EC760`` ``8C 71 BC 91 EF 2F B4 32``
+3    ``23'h18C0DB`` ``7C 26 F0 00 A3 8E 18 64``
+==== ============== =============================
 
 The register is loaded with its lane's seed by a scrambler reset half block,
 by ``rx_rst_n`` and when the lane leaves lock. Control half blocks neither
@@ -314,11 +316,16 @@ at most), the accumulator and the pipeline.
 4.6 Packetizer
 --------------
 
-A stream is eligible when its buffer and carried words hold at least one
-full payload, or when it is draining and holds any words. The packetizer
-serves eligible streams in round-robin order, and starts a packet only when
-the packet buffer has room for all its beats. It reads the stream buffer one
-line per cycle. A payload of 252 bytes is 63 words, so consecutive payloads
+Each stream carves its buffered words into packets ahead of the arbiter. A
+full payload is carved as soon as its words are in the buffer, and a
+draining stream carves its remaining words once no word is on its way. Each
+carved packet's discontinuity flag is found from the drop marks of its lines
+in the next cycle, and the packet then waits in a queue of three per stream.
+A stream is eligible while its queue holds a packet. The packetizer serves
+eligible streams in round-robin order, and starts a packet only when the
+packet buffer has room for all its beats. A stream can be served in
+consecutive cycles, so one stream alone fills the port with one-beat packets
+(payloads of 4 to 12 bytes). It reads the stream buffer one line per cycle. A payload of 252 bytes is 63 words, so consecutive payloads
 of one stream start at word 0, 3, 2 and 1 of a line in turn. The packetizer
 keeps each stream's payload offset and up to three carried words, and
 realigns every beat with a four-position word shifter.
@@ -398,8 +405,8 @@ whose packets have not yet been formed.
 
 The FIFO holds 64 words. A link word that arrives when the FIFO is full is
 dropped, the FIFO-drop counter increments and the sticky flag FIFO_DROP is
-set. This cannot happen at the stated rates, except while the read side is
-stopped.
+set. This cannot happen at the stated rates. Words that arrive while the
+ingress gate is closed are lost without a count (section 6.3).
 
 6. Streams
 ==========
@@ -419,7 +426,12 @@ slots from the next MTP header on. The working registers are cleared only by
 --------
 
 A stream stops when its enable bit is cleared. The slot mapper stops
-steering it at the next MTP boundary, or at once if the link is lost. After
+steering it at the end of the MTP in progress, or at once if the link is
+lost. The MTP ends when its eighth word has passed the mapper, so a stop
+ends also when no word follows, with ``rx_valid`` low or with fill alone. A
+stop made between two MTPs takes effect at once. If the PHY pauses inside
+an MTP with the lanes in lock, the stop waits for the MTP's remaining words.
+After
 the pipeline has emptied, the accumulator writes out its remainder, the
 packetizer sends the remaining full packets and a last short packet, and the
 stream is stopped once its buffer and carried words are empty and its last
@@ -438,17 +450,28 @@ flip-flop beside its gate.
 ======== ===========================================================================================================
 Gate     Open while
 ======== ===========================================================================================================
-ingress  INGRESS_ON is set, any stream enable bit is set, any stream is not stopped, or ``core_rst_n`` is in effect
+ingress  INGRESS_ON is set, any stream enable bit is set, any stream is not stopped, a SWAP command is on its way to
+         the core side, a swap is armed, a load is pending, or ``core_rst_n`` is in effect
 stream s stream s is not stopped, or ``core_rst_n`` is in effect
 egress   any stream is not stopped, the packet buffer or transport port holds a beat, or ``core_rst_n`` is in effect
 ======== ===========================================================================================================
 
 ``cfg_rst_n`` and ``rx_rst_n`` do not open any gate. The counters and
 sticky flags are ingress registers. While the ingress gate is closed they
-hold their values and ignore clears. Events from the ``rx_clk`` side cross
-as toggles, so those that arrive while the gate is closed are seen by their
-parity when it opens: an odd number counts once and sets the flag, and an
-even number is lost.
+hold their values and ignore clears. Events from the ``rx_clk`` side that
+arrive while it is closed are not counted and set no flag.
+
+The status outputs, the lane-lock synchronizers behind STATUS.LANE_LOCK and
+LINK_UP, and the flip-flop that records a closed ingress gate run on the
+ungated ``core_clk``, so ``status_irq``, ``status_link_up``, LANE_LOCK and
+LINK_UP follow while the gate is closed. STATUS.MTP_LOCK reads 0 then,
+because no word is read.
+
+While the ingress gate is closed the FIFO keeps the first 64 words written
+and drops the rest. Those words are stale when the gate opens, so the first
+ingress edge after a closing starts a FIFO flush (section 7.4). The link is
+then lost for the flush, MTP lock ends, and the search starts again with the
+first word written after it.
 
 7. Resets
 =========
@@ -525,7 +548,8 @@ first cycle after the port enable rises is accepted normally.
 --------------
 
 No reset clears a FIFO pointer. Instead a reset on either side starts a
-flush, and the pointers are cleared only inside it.
+flush, and the pointers are cleared only inside it. The first ingress edge
+after the ingress gate has closed also starts one (section 6.3).
 
 The core side is in one of three states: READ, FLUSH and RESUME. The
 ``rx_clk`` side has a request flag and a flush flag. The handshake is as
@@ -718,22 +742,44 @@ the same energy, so they are estimates.
 14. Releases
 ============
 
-This datasheet describes release 1.1. The releases are listed below, and
+This datasheet describes release 1.2. The releases are listed below, and
 each one's register changes are given in the Interface document, section 5.
 
-======= ================================================== ===================
-Release Change                                              Pins
-======= ================================================== ===================
-1.0     first release                                       as in section 2
-1.1     CNT_PKT[s] widened to 32 bits, ID ``32'h4450_0101`` unchanged
-======= ================================================== ===================
+======= ==================================================== ===============
+Release Change                                               Pins
+======= ==================================================== ===============
+1.0     first release                                        as in section 2
+1.1     CNT_PKT[s] widened to 32 bits, ID ``32'h4450_0101``  unchanged
+1.2     the function mended in the five points below, ID     unchanged
+        ``32'h4450_0102``
+======= ==================================================== ===============
 
-Release 1.1 is built as an ECO on the routed database of 1.0, so every
-figure of sections 4 to 13 that does not name 1.1 holds for both. The
+Release 1.2 changes the function of 1.1 as follows.
+
+1. The descrambler steps the Galois register of DisplayPort 2.1 (section
+   3.3). The shift register of 1.0 and 1.1 gave another key from the same
+   seeds, so a standard source never reached MTP lock.
+2. The status outputs, LANE_LOCK and LINK_UP follow, and SWAP commands are
+   kept, while the ingress gate is closed, and the FIFO is flushed when the
+   gate opens (section 6.3).
+3. A stream that stops after a drop keeps its pending discontinuity flag
+   until its last MTP has been steered (section 5.4).
+4. A stop ends at the end of the MTP in progress, also when no word follows
+   (section 6.2).
+5. One stream can start a packet in every cycle (section 4.6), so short
+   packets of one stream reach the port rate.
+
+Release 1.2 is a new layout of the patched RTL at both levels, on the flow,
+floorplan and constraints of 1.0. The layout, timing and power figures of
+sections 8 to 13 are those of the 1.0 runs that they name. The figures of
+the 1.2 runs are in the README and the run records.
+
+Release 1.1 is built as an ECO on the routed database of 1.0. The
 16-bit CNT_PKT of 1.0 saturated too early to be of use. At UHBR20 one
 stream carries about 77.6 Gb/s, which is about 38 million packets a second
 at the reset LEN of 252 bytes, so 65,535 packets pass in about 1.7 ms, a
 tenth of a 60 Hz frame. Software that sampled the counter once a frame read
 ``16'hFFFF`` every time. The 32-bit counter of 1.1 saturates after about
 110 s at that rate. Software can tell the releases apart by the low byte of
-ID, which is the minor revision (``8'h00`` in 1.0, ``8'h01`` in 1.1).
+ID, which is the minor revision (``8'h00`` in 1.0, ``8'h01`` in 1.1 and
+``8'h02`` in 1.2).

@@ -10,8 +10,10 @@ PACKAGE       := $(ROOT)/build/handoff/dpin_adapter_$(VERSION)
 HANDOFF_CHECK := $(ROOT)/build/handoff/check_$(VERSION)
 HANDOFF_CASES := $(ROOT)/build/handoff/cases_$(VERSION)
 
-# Release 1.0 is the flow's own database, releases 1.1 and 1.1.1 the ECOs'.
-# Each release keeps its clock table and pin map in a folder of its own.
+# Release 1.0 is the flow's own database and release 1.2 the flow's run of
+# the patched copy. The packages of the ECO releases 1.1 and 1.1.1 are built
+# at commit ce71f43, whose Makefile still runs their stages. Each release
+# keeps its clock table and pin map in a folder of its own.
 ifeq ($(VERSION),1.0)
 PACKAGE_RESULTS  = $(RESULTS)
 PACKAGE_VIEWS    = $(HANDOFF)
@@ -19,22 +21,18 @@ PACKAGE_LOGS     = $(LOGS)
 PACKAGE_DOCS     = doc/handoff
 PACKAGE_NEEDS    = views gds
 PACKAGE_SESSION  = $(BACKEND) run
-else ifeq ($(VERSION),1.1)
-PACKAGE_RESULTS  = $(ECO_RESULTS)
-PACKAGE_VIEWS    = $(ECO_HANDOFF)
-PACKAGE_LOGS     = $(ECO_LOGS)
-PACKAGE_DOCS     = doc/handoff/1.1
-PACKAGE_NEEDS    = eco-views
-PACKAGE_SESSION  = $(ECO_RUN) run
-else ifeq ($(VERSION),1.1.1)
-PACKAGE_RESULTS  = $(TIMING_RESULTS)
-PACKAGE_VIEWS    = $(TIMING_HANDOFF)
-PACKAGE_LOGS     = $(TIMING_LOGS)
-PACKAGE_DOCS     = doc/handoff/1.1.1
-PACKAGE_NEEDS    = timing-views
-PACKAGE_SESSION  = $(TIMING_RUN) run
+else ifeq ($(VERSION),1.2)
+PACKAGE_RESULTS  = $(REL_RESULTS)
+PACKAGE_VIEWS    = $(REL_HANDOFF)
+PACKAGE_LOGS     = $(REL_LOGS)
+PACKAGE_DOCS     = doc/handoff/1.2
+PACKAGE_NEEDS    = release-views
+PACKAGE_SESSION  = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+                   DESIGN_CONFIG=$(ROOT)/flow/dpin_adapter/backend.mk \
+                   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(REL_VARIANT) NUM_CORES=$(NUM_CORES) \
+                   DONT_USE_CELLS="$(DONT_USE)" SDC_FILE=$(abspath $(SDC_FILE)) run
 else
-$(error VERSION must be 1.0, 1.1 or 1.1.1)
+$(error VERSION must be 1.0 or 1.2; 1.1 and 1.1.1 are built at commit ce71f43)
 endif
 
 .PHONY: handoff handoff-cases

@@ -38,52 +38,44 @@ signoff_step() {
 }
 
 SIGNOFF_CORES=${SIGNOFF_CORES:-4}
-ADAPTER_RESULTS=build/flow/dpin_adapter/results/asap7/dpin_adapter/base
-PAIR_RESULTS=build/flow/dpin_pair/results/asap7/dpin_pair/base
+ADAPTER_RESULTS=build/flow/dpin_adapter/results/asap7/dpin_adapter/rel_1_2
+PAIR_RESULTS=build/flow/dpin_pair/results/asap7/dpin_pair/rel_1_2
 
-# Flow of the block to global placement, with lint and bench, then the
-# constraints and taps before routing
-flow_lane() {
-  step flow make_ci make lint bench place check-place
-  step flow adapter_early signoff_step build/ci/adapter_early \
-    signoff/dpin_adapter.toml --early "$ADAPTER_RESULTS/3_place.odb"
-  step flow pair_synth make synth-pair
-  step flow pair_early signoff_step build/ci/pair_early \
-    signoff/dpin_pair.toml --early "$PAIR_RESULTS/1_2_yosys.v"
-}
-
-# Function of release 1.0 at both levels
-release_1_0_lane() {
-  step release_1_0 adapter_function signoff_step build/ci/adapter_function \
-    signoff/dpin_adapter.toml --only lock,design,bench,coverage,mutants
-  step release_1_0 pair_function signoff_step build/ci/pair_function \
-    signoff/dpin_pair.toml --only lock,design,bench,coverage,mutants
-}
-
-# Function of release 1.1, on the patched copy, and the configurations of
-# 1.1.1, whose function is that of 1.1
-release_1_1_lane() {
-  step release_1_1 eco_source make eco-source
-  step release_1_1 eco_proof scripts/packet_count_proof.sh
-  step release_1_1 adapter_1_1_function signoff_step build/ci/adapter_1_1_function \
-    signoff/dpin_adapter_1_1.toml --only lock,design,bench
-  step release_1_1 pair_1_1_function signoff_step build/ci/pair_1_1_function \
-    signoff/dpin_pair_1_1.toml --only lock,design,bench
-  step release_1_1 adapter_1_1_1_design signoff_step build/ci/adapter_1_1_1_design \
-    signoff/dpin_adapter_1_1_1.toml --only lock,design
-  step release_1_1 pair_1_1_1_design signoff_step build/ci/pair_1_1_1_design \
-    signoff/dpin_pair_1_1_1.toml --only lock,design
-}
-
-lanes=(flow release_1_0 release_1_1)
+# CI follows release 1.2, the current one. The copy is made before the lanes
+# start, because both read it.
+lanes=(source flow release_1_2)
 rm -f build/ci/*.status
 for lane in "${lanes[@]}"; do
   : >"build/ci/$lane.status"
 done
 
+step source release_source make release-source
+
+# Flow of the block to global placement, with lint and bench, then the
+# constraints and taps before routing
+flow_lane() {
+  step flow lint make release-lint
+  step flow bench make release-bench
+  step flow place make release-place release-check-place
+  step flow adapter_early signoff_step build/ci/adapter_early \
+    signoff/dpin_adapter_1_2.toml --early "$ADAPTER_RESULTS/3_place.odb"
+  step flow pair_synth make release-pair-synth
+  step flow pair_early signoff_step build/ci/pair_early \
+    signoff/dpin_pair_1_2.toml --early "$PAIR_RESULTS/1_2_yosys.v"
+}
+
+# Function of release 1.2 at both levels, and the proof of its 32-bit
+# packet counter
+release_1_2_lane() {
+  step release_1_2 adapter_function signoff_step build/ci/adapter_function \
+    signoff/dpin_adapter_1_2.toml --only lock,design,bench,coverage,mutants
+  step release_1_2 pair_function signoff_step build/ci/pair_function \
+    signoff/dpin_pair_1_2.toml --only lock,design,bench,coverage,mutants
+  step release_1_2 count_proof bash -c "cd build/release_1_2/src && scripts/packet_count_proof.sh"
+}
+
 flow_lane &
-release_1_0_lane &
-release_1_1_lane &
+release_1_2_lane &
 wait
 
 # ----------------------------------------------------------------------------
@@ -110,9 +102,9 @@ for lane in "${lanes[@]}"; do
   done <"build/ci/$lane.status"
 done
 
-# Twelve steps are expected. A lane that stopped early leaves fewer lines.
-if [ $((passed + failed)) -ne 12 ]; then
-  echo "only $((passed + failed)) of 12 steps reported"
+# Ten steps are expected. A lane that stopped early leaves fewer lines.
+if [ $((passed + failed)) -ne 10 ]; then
+  echo "only $((passed + failed)) of 10 steps reported"
   failed=$((failed + 1))
 fi
 

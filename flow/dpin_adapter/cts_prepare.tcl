@@ -209,10 +209,12 @@ foreach inst $clock_cells {
 # each gets a strong buffer beside it. The buffer is wired by hand, because
 # insert_buffer refuses a dont_touch driver. The divider stays on the
 # multiplexer output ahead of the core buffer, which is the earliest tap.
+# Each net is found from its multiplexer, since its name depends on the
+# level at which the RTL names it.
 set strong_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-foreach {net_name buffer_name row} {u_clock_reset/core_clk_free core_root_buffer 2
-                                    cfg_clk_root                cfg_root_buffer  3} {
-  set net [$block findNet $net_name]
+foreach {mux buffer_name row} {u_core_mux core_root_buffer 2
+                               u_cfg_mux  cfg_root_buffer  3} {
+  set net [[[find_instance "^u_clock_reset\\.$mux\\.u_mux$"] findITerm Y] getNet]
   set trunk [odb::dbNet_create $block ${buffer_name}_out]
   $trunk setSigType CLOCK
   foreach iterm [$net getITerms] {

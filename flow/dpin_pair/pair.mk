@@ -2,15 +2,19 @@
 # pair.mk : dpin_pair flow, block views, flat timing and sign-off
 # ============================================================================
 
+# A release other than 1.0 runs the same flow in a variant of its own, with
+# its own stamps and views.
+PAIR_VARIANT ?= base
+PAIR_SUFFIX  := $(if $(filter-out base,$(PAIR_VARIANT)),_$(PAIR_VARIANT))
 PAIR_HOME    := $(ROOT)/build/flow/dpin_pair
-PAIR_RESULTS := $(PAIR_HOME)/results/asap7/dpin_pair/base
-PAIR_LOGS    := $(PAIR_HOME)/logs/asap7/dpin_pair/base
-PAIR_STAMPS  := $(PAIR_HOME)/stamps
-PAIR_VIEWS   := $(PAIR_HOME)/views
+PAIR_RESULTS := $(PAIR_HOME)/results/asap7/dpin_pair/$(PAIR_VARIANT)
+PAIR_LOGS    := $(PAIR_HOME)/logs/asap7/dpin_pair/$(PAIR_VARIANT)
+PAIR_STAMPS  := $(PAIR_HOME)/stamps$(PAIR_SUFFIX)
+PAIR_VIEWS   := $(PAIR_HOME)/views$(PAIR_SUFFIX)
 PAIR_FLOW    := flow/dpin_pair
 PAIR_CORES   := 4
 
-PAIR_RTL := rtl/dpin_pkg.sv $(filter-out rtl/dpin_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+PAIR_RTL ?= rtl/dpin_pkg.sv $(filter-out rtl/dpin_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 PAIR_SDC := constraints/dpin_pair.sdc constraints/dpin_pair_shift.sdc
 
 # The block's database that the views are written from. A run before the
@@ -20,8 +24,9 @@ BLOCK_STAGE   ?= 6_final
 
 PAIR_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
             DESIGN_CONFIG=$(ROOT)/$(PAIR_FLOW)/config.mk \
-            WORK_HOME=$(PAIR_HOME) FLOW_VARIANT=base NUM_CORES=$(PAIR_CORES) \
-            DONT_USE_CELLS="$(DONT_USE)" DPIN_VIEWS=$(PAIR_VIEWS)
+            WORK_HOME=$(PAIR_HOME) FLOW_VARIANT=$(PAIR_VARIANT) NUM_CORES=$(PAIR_CORES) \
+            DONT_USE_CELLS="$(DONT_USE)" DPIN_VIEWS=$(PAIR_VIEWS) DPIN_BLOCK_RESULTS=$(BLOCK_RESULTS) \
+            $(if $(PAIR_SUFFIX),VERILOG_FILES="$(abspath $(PAIR_RTL))")
 
 .PHONY: lint-pair synth-pair pair-views pair-floorplan pair-place pair-cts pair-route pair-gds \
         flat-timing flat-timing-cases signoff-pair pair-bumps clean-pair
@@ -144,7 +149,7 @@ pair-gds: pair-route
 	  $(PAIR_ORFS) do-finish do-gds,route)
 
 clean-pair:
-	rm -rf $(PAIR_HOME)/*/asap7/dpin_pair/base $(PAIR_STAMPS)
+	rm -rf $(PAIR_HOME)/*/asap7/dpin_pair/$(PAIR_VARIANT) $(PAIR_STAMPS)
 
 # ----------------------------------------------------------------------------
 # Flat timing and sign-off
@@ -178,8 +183,6 @@ flat-timing-cases:
 signoff-pair: pair-gds signoff-adapter
 	signoff run signoff/dpin_pair.toml --out $(PAIR_SIGNOFF)
 	$(MAKE) --no-print-directory flat-timing
-
-signoff: signoff-pair
 
 # ----------------------------------------------------------------------------
 # Supply bumps
