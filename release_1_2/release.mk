@@ -76,7 +76,9 @@ REL_PAIR_MAKE  = $(REL_MAKE) PAIR_VARIANT=$(REL_VARIANT) BLOCK_RESULTS=$(REL_RES
 
 .PHONY: release-pair-gds signoff-adapter-1-2 signoff-pair-1-2 flat-timing-1-2 measure-1-2 signoff-1-2
 
-release-pair-gds: release-source
+# The block's views come first, in this make, so that under make -j the top's
+# flow and the block's sign-off only read the block's stages.
+release-pair-gds: release-views
 	$(REL_PAIR_MAKE) pair-gds
 
 # ----------------------------------------------------------------------------
@@ -89,16 +91,21 @@ REL_SIGNOFF_FILES = signoff/dpin_adapter_1_2.toml signoff/dpin_adapter.limits.to
 REL_BLOCK_SIGNOFF := build/signoff/dpin_adapter_1_2_full
 REL_PAIR_SIGNOFF  := build/signoff/dpin_pair_1_2_full
 
-signoff-adapter-1-2: release-gds
+# Cores of each sign-off run. make -j3 signoff runs the block's sign-off and
+# measurements beside the top's flow (NUM_CORES): 4 + 8 of the 15 cores.
+SIGNOFF_CORES ?= 4
+
+# The full runs record their figures in runs/signoff.csv.
+signoff-adapter-1-2: release-views
 	$(REL_MAKE) stage-signoff-1-2
 
 # The stage macro reads the variant's stamps, so it runs in the 1.2 make.
 stage-signoff-1-2:
 	$(call stage,signoff,$(REL_SIGNOFF_FILES),$(ROOT)/$(REL_BLOCK_SIGNOFF)/report.json,\
-	  signoff run signoff/dpin_adapter_1_2.toml --out $(REL_BLOCK_SIGNOFF),gds)
+	  signoff run signoff/dpin_adapter_1_2.toml --record -j $(SIGNOFF_CORES) --out $(REL_BLOCK_SIGNOFF),gds)
 
 signoff-pair-1-2: release-pair-gds signoff-adapter-1-2
-	signoff run signoff/dpin_pair_1_2.toml --out $(REL_PAIR_SIGNOFF)
+	signoff run signoff/dpin_pair_1_2.toml --record -j $(SIGNOFF_CORES) --out $(REL_PAIR_SIGNOFF)
 	$(MAKE) --no-print-directory flat-timing-1-2
 
 # Flat timing of 1.2 reads both levels' 1.2 sign-off netlists and parasitics,
@@ -109,9 +116,10 @@ flat-timing-1-2:
 
 # The measurement scripts on the 1.2 block. Those that simulate the RTL or the
 # bench run in the patched copy.
+# They run after the block's sign-off, since both simulate in the copy.
 REL_MEASURE = MEASURE_OUT=build/measure_1_2
 
-measure-1-2: release-gds
+measure-1-2: signoff-adapter-1-2
 	@failed=""; \
 	$(REL_MEASURE) scripts/clock_table --odb $(REL_RESULTS)/6_final.odb --spef $(REL_RESULTS)/6_final.spef || failed="$$failed clock_table"; \
 	$(REL_MEASURE) scripts/gating_share --odb $(REL_RESULTS)/6_final.odb || failed="$$failed gating_share"; \

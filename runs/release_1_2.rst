@@ -1,0 +1,88 @@
+=========================================
+Release 1.2 Run Record (run rel-1)
+=========================================
+
+1. Change
+=========
+
+Release 1.2 mends eight function defects of release 1.1 at both levels and
+sets ID to ``32'h4450_0102`` (datasheet, section 14). The 1.0 RTL stays as
+it is. ``release_1_2/*.patch`` apply to a copy after the 1.1 patches of
+``eco/`` (``make release-source``), and the copy is laid out by the 1.0
+flow in the variant ``rel_1_2`` at both levels. The causes and the mends
+are given below.
+
+===== ============================================= =====================================================
+Case  Cause in 1.1                                  Mend in 1.2
+===== ============================================= =====================================================
+1     ``lane_frontend`` stepped a Fibonacci         The Galois register of DisplayPort 2.1, in the RTL,
+      register, which gives another key from the    the model and the bench. The datasheet gives the
+      same seeds                                    first eight key bytes of each seed.
+2a    the ``status_irq`` register ran on the        ``status_irq`` and ``status_link_up`` run on the
+      ingress gate, which closes in the cycles in   ungated ``core_clk``
+      which STOP_DONE is set
+2b    the lane-lock synchronizers and the           the lane-lock synchronizers run on the ungated
+      ``status_link_up`` register ran on the gate   ``core_clk``
+2c    the command flops and the mapper's swap       a SWAP command on its way, an armed swap or a
+      state ran on the gate                         pending load keeps the ingress gate open
+2d    the FIFO kept 64 words from before the gate   the first ingress edge after a closing starts a FIFO
+      closed, and the mapper read them when it      flush, and MTP lock starts again
+      opened
+3     ``break_pending`` cleared when ``stream_run`` it clears once the stream is no longer steered
+      fell, while the MTP was still steered
+4     ``steering`` cleared only at a header, on     a stopping stream is let go once the last word of an
+      link loss or when MTP lock ended              MTP has left the mapper
+5     the packetizer held a picked stream out for   packets are carved ahead of the pick into a queue of
+      three cycles while its counters caught up     three per stream, so a stream can be picked in
+                                                    consecutive cycles
+===== ============================================= =====================================================
+
+2. Bench cases
+==============
+
+Each case has a run of its own in ``tb/runs.txt`` (``+test=descrambler``,
+``gate_irq``, ``gate_link``, ``gate_swap``, ``gate_stale``,
+``stop_break``, ``stop_idle``, ``short_rate``), and ``+test=release_1_2``
+runs all eight in one, because the sign-off bench takes twelve runs at
+most. The stale-word case checks the MTP number of every slot that reaches
+the stream (encoded slots) and accepts a start at a later header than the
+one due at the enable, never an earlier one. The length sweep leaves out LEN
+16, at which the port carries 8 payload bytes a cycle, less than the 9.0 of
+UHBR20.
+
+``make release-cases`` builds the 1.2 bench against the 1.1 RTL, with the
+ID of 1.1, and runs the eight cases. The scrambler case runs with the
+Galois register, and the other seven with the bench's register of 1.1
+(``+scrambler_fibonacci``), so that each reaches the miss it was written
+for. Every case failed on 1.1, each with its own miss:
+
+.. code-block:: text
+
+   release-cases: descrambler fails on 1.1: copy 1: MTP_LOCK after 20 MTPs reads 000009fe, expected 00000200 (mask 00000200)
+   release-cases: gate_irq fails on 1.1: copy 1: status_irq is 0 with STOP_DONE[0] set and enabled, expected 1
+   release-cases: gate_link fails on 1.1: copy 1: status_link_up is 1 with lane 1 out of lock and the gate closed, expected 0
+   release-cases: gate_swap fails on 1.1: copy 0: LOAD_PENDING with the ingress gate closed reads 000003ff, expected 00000800 (mask 00000800)
+   release-cases: gate_stale fails on 1.1: copy 0: stream 0 slot 1 of MTP 19 arrived where slot 1 of MTP 35 was due
+   release-cases: stop_break fails on 1.1: copy 0: 4 packets had a wrong discontinuity flag, 260 packets were due one
+   release-cases: stop_idle fails on 1.1: copy 1: STOPPED reads 0000, expected 1111
+   release-cases: short_rate fails on 1.1: copy 0: LEN 32 dropped 6 MTPs at UHBR20
+   release-cases: every 1.2 case fails on release 1.1 with its own miss
+
+On the 1.2 copy all 22 runs of ``tb/runs.txt`` pass. The length sweep
+reads no dropped MTP at LEN 12 and 20 to 64, and 50 of 50 cycles carry a
+beat while one stream drains a backlog of LEN 12 packets. The stop case
+saw 246 and 260 packets due a discontinuity flag in 30 stops (copies 1 and
+0), all with the flag.
+
+Three existing runs changed with the function. The FIFO overflow of
+``streams`` now expects no count for words dropped while the gate is
+closed, and a new step counts drops with ``rx_clk`` at 1000 ps, above the
+stated rates, while the mapper searches. The descriptor coverage of
+``streams`` gains four traffic phases, because back-to-back picks of one
+stream changed the order of packets. The model ends a stop at the end of
+the MTP in progress.
+
+The DisplayPort 2.1 standard is not on this machine, so neither the
+register nor the key bytes were checked against its text. The key bytes in
+the datasheet and the bench come from the polynomial and seeds that the
+datasheet gives.
