@@ -131,7 +131,7 @@ measure-1-2: signoff-adapter-1-2
 	(cd $(REL_SOURCE) && scripts/latency.sh) || failed="$$failed latency.sh"; \
 	(cd $(REL_SOURCE) && scripts/reset_xcheck.sh) || failed="$$failed reset_xcheck.sh"; \
 	(cd $(REL_SOURCE) && scripts/idle_power --results $(REL_RESULTS)) || failed="$$failed idle_power"; \
-	(cd $(REL_SOURCE) && scripts/packet_count_proof.sh) || failed="$$failed packet_count_proof.sh"; \
+	scripts/packet_count_proof.sh --src $(REL_SOURCE) || failed="$$failed packet_count_proof.sh"; \
 	if [ -n "$$failed" ]; then echo "measure 1.2: FAIL$$failed"; exit 1; fi; \
 	echo "measure 1.2: every script passed"
 

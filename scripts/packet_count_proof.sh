@@ -5,13 +5,22 @@
 
 set -u
 
-usage="usage: scripts/packet_count_proof.sh [--patch FILE]..."
+usage="usage: scripts/packet_count_proof.sh [--src DIR] [--patch FILE]..."
 
 cd "$(dirname "$0")/.."
 
+# --src names the copy whose RTL is proved (default build/eco/src, the 1.1
+# copy); release 1.2 gives build/release_1_2/src. The 1.0 task always reads
+# rtl/ of this repository.
+src=build/eco/src
 patches=()
 while [ $# -gt 0 ]; do
   case $1 in
+    --src)
+      [ $# -ge 2 ] || { echo "$usage"; exit 2; }
+      src=$2
+      shift 2
+      ;;
     --patch)
       [ $# -ge 2 ] || { echo "$usage"; exit 2; }
       patches+=("$2")
@@ -46,19 +55,28 @@ fail() {
 for tool in sby yosys yosys-smtbmc yices-smt2 patch; do
   command -v "$tool" >/dev/null 2>&1 || fail "tool $tool not found"
 done
-[ -f build/eco/src/rtl/register_file.sv ] || fail "build/eco/src has no RTL, run make eco-source first"
+[ -f "$src/rtl/register_file.sv" ] || fail "$src has no RTL, run make release-source (or make eco-source at ce71f43) first"
 
 # The job takes its paths from the repository root. A patched run builds a
 # root of its own with a patched copy of build/eco/src/rtl, so the shared
 # copy is never touched, and runs the 1.1 proof alone.
 root=.
 tasks=(eco eco_cover release_1_0)
-if [ ${#patches[@]} -gt 0 ]; then
+if [ "$src" != build/eco/src ] && [ ${#patches[@]} -eq 0 ]; then
+  # Another copy: a root of its own holds it as build/eco/src and the 1.0 RTL
+  root=$out/copy
+  rm -rf "$root"
+  mkdir -p "$root/build/eco/src" "$root/tests/cases"
+  cp -r "$src/rtl" "$root/build/eco/src/rtl"
+  cp -r rtl "$root/rtl"
+  cp tests/cases/packet_count_saturation.sv "$job" "$root/tests/cases/"
+  echo "packet_count_proof: proving $src/rtl" | tee -a "$report"
+elif [ ${#patches[@]} -gt 0 ]; then
   root=$out/patched
   tasks=(eco)
   rm -rf "$root"
   mkdir -p "$root/build/eco/src" "$root/tests/cases"
-  cp -r build/eco/src/rtl "$root/build/eco/src/rtl"
+  cp -r "$src/rtl" "$root/build/eco/src/rtl"
   cp tests/cases/packet_count_saturation.sv "$job" "$root/tests/cases/"
   for file in "${patches[@]}"; do
     [ -f "$file" ] || fail "patch $file not found"

@@ -71,7 +71,7 @@ release_1_2_lane() {
     signoff/dpin_adapter_1_2.toml --only lock,design,bench,coverage,mutants
   step release_1_2 pair_function signoff_step build/ci/pair_function \
     signoff/dpin_pair_1_2.toml --only lock,design,bench,coverage,mutants
-  step release_1_2 count_proof bash -c "cd build/release_1_2/src && scripts/packet_count_proof.sh"
+  step release_1_2 count_proof scripts/packet_count_proof.sh --src build/release_1_2/src
 }
 
 flow_lane &
