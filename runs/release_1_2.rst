@@ -1,5 +1,5 @@
 =========================================
-Release 1.2 Run Record (run rel-1)
+Release 1.2 Run Record (runs rel-1, rel-2)
 =========================================
 
 1. Change
@@ -82,7 +82,72 @@ stated rates, while the mapper searches. The descriptor coverage of
 stream changed the order of packets. The model ends a stop at the end of
 the MTP in progress.
 
+The stop case also fails a stream whose last word before the stop is not
+the last word of its MTP. On an earlier draw of the mutants run, the mapper's
+MTP boundary held at 1 (survivor 94) ended stops inside an MTP and passed;
+the block's mutants run of rel-2 no longer lists it.
+
 The DisplayPort 2.1 standard is not on this machine, so neither the
 register nor the key bytes were checked against its text. The key bytes in
 the datasheet and the bench come from the polynomial and seeds that the
 datasheet gives.
+
+3. Layout and sign-off
+======================
+
+Run rel-1 laid out the copy of commit 7294b5e's patches on an earlier
+machine, whose build and logs are gone: its flow reports read +93.3 ps of
+setup at SS and +11.6 ps of hold at FF. Run rel-2 (block) and pair-rel-2
+(top) were built by one ``make -j3 signoff NUM_CORES=8`` in a clean clone of
+commit cad75a2 with an empty build folder, and repeat rel-1's final timing
+to the tenth of a picosecond. The block took 45 minutes from synthesis to
+its views (14:29 to 15:14), and the top reached GDS while the block's
+sign-off ran.
+
+Block sign-off of rel-2, last lines (``build/signoff/dpin_adapter_1_2_full``):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3732 s
+   PASS  mutants      2 of 2 items passed, 3857 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS dpin_adapter_1_2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The mutants run caught 28 of 30 (93.3%) and 18 of 20 control mutants
+(90%). Survivors: 13 (a regional gate's test enable held at 1), 21 and 99
+(constants of ``u_packet_buffer.descriptor_last``), 105
+(``u_packetizer.fetch_read`` held at 1). None has a better test yet.
+
+Measurement scripts on rel-2, from the same run:
+
+.. code-block:: text
+
+   clock table: PASS insertion within 350 ps (core_clk, rx_clk) and 420 ps (cfg_clk), skew and cfg_clk balance within 80 ps
+   slow   core   all        6248    28   261.9   305.7   277.4    43.9    44.3    36.1
+   gating_share: PASS 6194 of 6220 core_clk flops (99.58%) behind a regional gate, at least 85.0%
+   vt_mix: PASS SLVT 24.23% of 56275 cells against at most 32.0%
+   utilization: PASS placed utilization 53.64% against 52.0% +- 2.0 points
+   macro_hold: PASS 655 cells in front of the SRAM inputs, 8548 cells added by the flow and ECOs (0 of them ECO buffers by mark) against a repair line of 9000
+   scan shift: PASS every one of 20 chains flushed
+   latency: PASS worst 7 cycles, limit 9
+   reset_xcheck: PASS no control output X after settling (rtl)
+   idle_power: total at TT, full 105.659 mW, idle 65.426 mW, saving 40.233 mW (38.1%)
+   packet_count_proof: FAIL build/eco/src has no RTL, run make eco-source first
+   measure 1.2: FAIL packet_count_proof.sh
+
+The proof failed on its path: run inside the copy, it looked for a 1.1
+copy and the 1.0 RTL that the copy does not hold. Commit 53912da runs it from
+the repository root with ``--src build/release_1_2/src``, where it proves
+the 1.2 copy (``eco`` PASS, ``eco_cover`` PASS) and still finds the 16-bit
+counter of 1.0 failing (``release_1_0`` FAIL as required); given the 1.0 RTL
+as the copy, it fails. The clean ``make signoff`` of 1.2 is therefore still
+to be run again at 53912da or later.
+
+The top's sign-off of pair-rel-2 was still running when this record was
+written: 21 checks had passed (among them ``equiv``, ``lvs``, ``rtl``,
+``slack``, ``routing``, ``ir``, ``bench`` and ``coverage``) and none had
+failed. Its verdict and flat timing of 1.2 are not known.
+
+CI (``.ci/run``) in a clean clone of 53912da, with an empty HOME, the flow
+at four threads and each sign-off run at three, passed all ten steps in
+3,132 s beside that run.

@@ -29,6 +29,21 @@ dpin_adapter_1_1,setup_slack_ns,0.010201
 dpin_adapter_1_1,synth_cells,51873
 dpin_adapter_1_1,timed_endpoints,32264
 dpin_adapter_1_1,wire_length_um,374287
+dpin_adapter_1_2,bench_in_bytes_per_cycle,16
+dpin_adapter_1_2,bench_out_bytes_per_cycle,16
+dpin_adapter_1_2,cell_area_um2,7614.87
+dpin_adapter_1_2,core_area_um2,19906.1
+dpin_adapter_1_2,die_area_um2,21195.4
+dpin_adapter_1_2,excepted_endpoints,164
+dpin_adapter_1_2,exceptions,16
+dpin_adapter_1_2,hold_slack_ns,0.011578
+dpin_adapter_1_2,max_delays_ns,0.943
+dpin_adapter_1_2,period_ns,0.943
+dpin_adapter_1_2,power_mw,115.036
+dpin_adapter_1_2,setup_slack_ns,0.088773
+dpin_adapter_1_2,synth_cells,52621
+dpin_adapter_1_2,timed_endpoints,32336
+dpin_adapter_1_2,wire_length_um,343683
 dpin_pair,bench_in_bytes_per_cycle,16
 dpin_pair,bench_out_bytes_per_cycle,16
 dpin_pair,cell_area_um2,597.197

@@ -9,14 +9,19 @@ the hard block `dpin_adapter` (ASAP7, `core_clk` at 1.06 GHz, 16
 register-file macros, six regional clock gates), which the top level
 `dpin_pair` places twice.
 
-Release 1.1 widens the per-stream packet counter CNT_PKT to 32 bits and
-sets ID to `32'h4450_0101`. It is built as an ECO on the routed block of
-release 1.0: the 1.0 RTL and flow scripts stay as they are, and `eco/`
-holds the RTL, model and bench patches and the ECO stage. Release 1.1.1,
-in progress, is a timing ECO on the routed 1.1 block with the same
-function (`eco/timing.mk`).
+Release 1.2, the current release, mends eight function defects of release
+1.1 (the descrambler's register, four faults of the ingress gate, a lost
+discontinuity flag, a stop that never ended without a further MTP header,
+and one packet per stream per four cycles) and sets ID to
+`32'h4450_0102`. The 1.0 RTL stays as it is: `release_1_2/` holds the RTL,
+model and bench patches, which `make release-source` applies to a copy after
+the 1.1 patches of `eco/`, and the copy is laid out by the 1.0 flow in a
+variant of its own (`rel_1_2`) at both levels (`runs/release_1_2.rst`).
+Releases 1.1 and 1.1.1 were ECOs on routed databases. Their stages
+(`eco/eco.mk`, `eco/timing.mk`) stay in the tree, outside the build and CI,
+and run at commit ce71f43.
 
-![dpin_adapter, routed, M2 to M7, regions and macros labelled (run full-10, drawn by flow/dpin_adapter/routed_image.py)](runs/routed_small.png)
+![dpin_adapter 1.2, routed, M2 to M7, regions and macros labelled (run rel-2, drawn by flow/dpin_adapter/routed_image.py)](runs/routed_small.png)
 
 ## Test command
 
@@ -25,62 +30,77 @@ make test
 ```
 
 `.ci/run` installs what is missing on a fresh machine and calls this
-command. It lints the RTL, runs the testbench, takes `dpin_adapter` through
-global placement, holds the placed block to the floorplan and scan rules,
-and runs the sign-off tool on both levels: `lock`, `design`, `bench`,
-`coverage` and `mutants` of 1.0, `lock`, `design` and `bench` of 1.1 on the
-patched copy, `lock` and `design` of both 1.1.1 configurations, the proof
-of the 32-bit counter, and `--early` on the placed block and on the top's
-synthesized netlist.
+command, which follows release 1.2 in ten steps and three lanes. It makes
+the patched copy, then lints it, runs its testbench (22 runs), takes the
+1.2 block through global placement, holds the placed block to the
+floorplan and scan rules and runs `signoff --early` on it, synthesizes the
+1.2 top and runs `--early` on its netlist; beside that, it runs `lock`,
+`design`, `bench`, `coverage` and `mutants` of both 1.2 configurations and
+the proof of the 32-bit packet counter. Each sign-off run takes four
+threads. In a clean clone of commit 53912da, with an empty HOME and with
+the flow at four threads and each sign-off run at three, `.ci/run` passed
+all ten steps in 52 minutes 12 seconds on this machine, while a clean
+`make -j3 signoff` ran beside it; the two function sign-off runs take 26
+minutes each, one after the other. That is over the 20 minutes aimed at,
+and within the 180 allowed.
 
-The steps run in three lanes side by side (the flow, the function of 1.0,
-the function of 1.1 with the 1.1.1 configurations), and each sign-off run
-takes four threads. In a clean clone of commit eeb9bed, with an empty
-HOME, the command passed all ten steps of that commit in 19 minutes 37
-seconds on this machine, while a clean `make signoff` ran beside it. The
-two 1.1.1 steps were run by hand and passed; the twelve steps together
-have not yet been timed in a clean clone.
+`make signoff` builds release 1.2 from a clean checkout: the patched copy,
+the block to GDS and its views, the top to GDS, the full sign-off of both
+levels (each recording its figures in `runs/signoff.csv`), flat timing and
+the measurement scripts. `make -j3 signoff` runs the block's sign-off and
+measurements beside the top's flow once the block's views exist.
+`make signoff-1-0` builds and signs off release 1.0. `make handoff
+VERSION=1.2 RUN=NAME` builds the 1.2 hand-off package under
+`build/handoff`, and `VERSION=1.0` that of 1.0.
 
-`make signoff` rebuilds both levels of 1.0 from a clean checkout to GDS,
-with the timing ECO stage, runs the 1.1 functional ECO on the 1.0 block,
-and runs the full sign-off of each level of both releases, the measurement
-scripts, the proof of the 32-bit counter and the flat timing script. It was
-run as one command (`make -k -j3 signoff`) in a clean clone of ed5ea2f with
-an empty build folder, in 2 hours 51 minutes, and ended with exit status 0
-(`runs/make_signoff.rst`, section 2). `make handoff VERSION=1.0 RUN=NAME`
-then builds the 1.0 hand-off package under `build/handoff`, and
-`VERSION=1.1` the 1.1 package from the ECO's database. The 1.0 package was
-built from full-10: its clock table by region and gated share are in
-`doc/handoff/clock_table.rst`, its pin map in `doc/handoff/pin_map.rst`,
-and its contents and checksums in `doc/release_notes.rst`. The 1.1 package
-was built from eco-3 of the clean run, with its clock table and pin map in
-`doc/handoff/1.1/`.
+## Release 1.2
 
-## Release 1.1.1, in progress
+Each of the eight cases of release 1.2 has a run in the testbench that
+fails on release 1.1 with its own miss (`make release-cases`) and passes on
+1.2 (`runs/release_1_2.rst`, section 2). Block run rel-2 and top run
+pair-rel-2 were built by one `make -j3 signoff` in a clean clone of commit
+cad75a2 with an empty build folder (`runs/release_1_2.rst`, section 3).
 
-Release 1.1 gave away most of the block's setup margin to two tap buffers
-of its change, and its repair line is over the limit once the ECO's own
-buffers are counted. The 1.1.1 stage (`runs/eco_1_1_1.rst`) sizes the
-taps from an STA survey at SS and FF in both modes, removes the 1.1 hold
-buffers that serve no register of the change and keep their floors
-without them, repairs hold only on the paths that it changed, and routes
-only the changed nets, in a scratch session where every other net is
-special wiring. Run timing-1 was built on eco-4 in the working tree with
-the stage's sessions run one by one.
+The table gives the targets of 1.2 against that run as far as it had gone
+when this commit was made. The run was made before the proof's fix of
+commit 53912da, so its measurement step runs the proof where it cannot
+pass; the proof was run on the same copy by hand after the fix and passed.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Routed setup, `func`, SS | at least +60 ps (plan), 1.0's +72.7 ps aimed at | +70.5 ps (flow's final report) | timing-1 | met |
-| Routed hold, `func`, FF | no miss | +16.9 ps (flow's final report) | timing-1 | met |
-| Clock, hold and repair cells, block, ECO buffers counted | at most 9,000 | 8,986 (1.1: 9,067) | `scripts/macro_hold`, timing-1 | met |
-| Cells resized / removed / added / moved | the plan only | 2 taps / 87 hold buffers of 1.1 / 6 hold cells / 2 taps, 8.4 um at most | stage records, timing-1 | met |
-| Nets rerouted | only the changed nets | 96 of 57,836; the other 57,740 keep their wires | `eco/rerouted_nets.py`, timing-1 | met |
-| Insertion / skew, `core_clk`, SS; gating; SLVT | as 1.1 | 308.6 / 47.8 ps; 99.76%; 24.33% | measurement scripts, timing-1 | met |
-| Block sign-off | SIGNOFF PASS | `routing` fails: 25 spacing violations between the 96 routed nets and held nets; 22 checks passed, among them `frozen`, `equiv`, `rtl`, `slack`, `lvs`, `bench`, `coverage`; `drc`, `ir`, `gatesim`, `goals` were not reached when the run was stopped | timing-1 | open, listed in `signoff/pending` |
-| Top sign-off, flat timing, hand-off, clean `make signoff` | SIGNOFF PASS, pass | the 1.1.1 views and the top's GDS were built; the top's sign-off was started and stopped unfinished; the rest not run | timing-1 | open |
+| Each case fails on 1.1 and passes on 1.2 | 8 of 8 | 8 of 8 fail on 1.1 with their own miss; all 22 bench runs pass on 1.2 | `make release-cases`, bench of the copy, commit cad75a2 | met |
+| Function sign-off, both levels (`lock`, `design`, `bench`, `coverage`, `mutants`) | PASS | PASS at both levels | CI in clean clones of cad75a2 and 53912da | met |
+| Placed utilization | 52% +- 2 points | 53.64% | `scripts/utilization`, rel-2 | met |
+| Routed setup, `func`, SS / hold, FF, block | no miss | +93.3 ps / +11.6 ps (flow's final reports) | rel-2 | met |
+| Block sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`bench` 16.0 / 16.0 bytes per cycle; setup +88.8 ps at SS, hold +11.6 ps at FF, estimate) | rel-2 | met |
+| Insertion delay / skew, `core_clk`, SS | at most 350 / 80 ps | 305.7 / 43.9 ps | `scripts/clock_table`, rel-2 | met |
+| Insertion delay, `cfg_clk` / `rx_clk`, SS | at most 420 / 350 ps | 316.7 / 154.5 ps | `scripts/clock_table`, rel-2 | met |
+| `core_clk` flops behind a regional gate | at least 85% | 99.58% (6,194 of 6,220) | `scripts/gating_share`, rel-2 | met |
+| SLVT share of cells | at most 32% | 24.23% of 56,275 | `scripts/vt_mix`, rel-2 | met |
+| Clock, hold and repair cells, block | at most 9,000 | 8,548 | `scripts/macro_hold`, rel-2 | met |
+| Scan chains flushed, four-state reset, latency | every chain, none unknown, 9 cycles | 20 of 20, none, 7 | measurement scripts, rel-2 | met |
+| Idle-stream power, one stream of four | not set | 65.4 mW against 105.7 mW with four, 38.1% less, at TT (estimate) | `scripts/idle_power`, rel-2 | measured |
+| Top to GDS | GDS | built | pair-rel-2 | met |
+| Top sign-off, flat timing | SIGNOFF PASS, pass | still running when this commit was made: 21 checks had passed (among them `equiv`, `lvs`, `rtl`, `slack`, `routing`, `ir`, `bench`, `coverage`) and none had failed; flat timing not reached | pair-rel-2 | open |
+| Measurement scripts in `make signoff` | every script passes | all but the proof passed; the proof failed on its path (`build/eco/src has no RTL`), mended in 53912da | rel-2 | open until the next clean run |
+| Packet counter proof of the 1.2 copy | PASS, and FAIL on 1.0 | PASS; FAIL when the 1.0 RTL is given as the copy | `scripts/packet_count_proof.sh --src`, commit 53912da | met |
+| One clean `make signoff` with 1.2 | SIGNOFF PASS at both levels, every script passes | not yet: the run of cad75a2 cannot pass its proof step, and a run of 53912da or later has not been made | clean clone of cad75a2 | open |
+| Release bars, hand-off package 1.2 | `signoff run --release` passes; package built | not run | | open |
 
-An integrator should take release 1.1 until 1.1.1 has passed its clean
-`make signoff`. The picture `runs/eco_1_1_1_cells.png` marks the changes.
+Release 1.2 is not yet signed off. Release 1.1 is signed off at both
+levels, but its descrambler steps a Fibonacci register where the datasheet
+(section 3.3) gives the Galois register of DisplayPort 2.1, so it cannot
+receive a standard source, and it carries the other seven defects above.
+An integrator should plan on 1.2 and take it once its clean `make signoff`
+has passed.
+
+## Release 1.1.1, stopped
+
+Release 1.1.1 was a timing ECO on the routed 1.1 block (run timing-1,
+`runs/eco_1_1_1.rst`). Its sign-off failed `routing` on 25 spacing
+violations between the rerouted nets and held nets (`signoff/pending`), and
+it is not continued: release 1.2 is a new layout. Its stage
+(`eco/timing.mk`) and record stay in the tree and run at commit ce71f43.
 
 ## Release 1.1
 
@@ -128,7 +148,7 @@ only SIGNOFF PASS is signed off. It also needs OpenROAD-flow-scripts with
 the ASAP7 platform, OpenROAD and OpenSTA, Yosys with `read_slang`,
 Verilator 5, Icarus Verilog 13 and Python 3.
 
-## Targets and results
+## Targets and results of release 1.0
 
 The table gives each target of the specification against the figure of the
 latest full run, with the run and the commit it was built from. Run
@@ -173,6 +193,23 @@ block with 4 streams holds 47,555 cells (place-v2), the nearest to the
 50,000 of the estimate. The routed block of run full-10 holds 55,778 cells.
 
 ## Status
+
+Release 1.2 is not yet signed off. Its block (rel-2) ended `SIGNOFF PASS
+dpin_adapter_1_2: 28 passed` in the clean `make -j3 signoff` of cad75a2,
+and every measurement script but the proof passed on it; the top (pair-rel-2)
+was built to GDS in the same run, and the state of its sign-off and flat
+timing when this commit was made is in the table above. Open for 1.2: the
+top's sign-off and flat timing, one clean `make signoff` that passes at
+both levels with the mended proof step, `signoff run --release` on both
+levels and the 1.2 hand-off package. The function sign-off of both levels
+and the bench cases are met (section Release 1.2). Weaknesses of 1.2: the
+block's mutants run of rel-2 caught 28 of 30 (control 18 of 20) and left
+four survivors without a better test yet: 13 (a regional gate's test enable
+held at 1, which only wastes clock power), 21 and 99 (constants of the
+packet buffer's `descriptor_last`) and 105 (`u_packetizer.fetch_read` held
+at 1). Survivor 94 of the earlier run (the mapper's MTP boundary held at 1)
+is caught since the stop case fails a stream that ends inside an MTP
+(`runs/release_1_2.rst`).
 
 Release 1.1 is signed off at both levels. The one `make signoff` from a
 clean checkout of ed5ea2f built 1.0 from the RTL and signed it off again
