@@ -144,7 +144,7 @@ as the copy, it fails. The clean ``make signoff`` of 1.2 is therefore still
 to be run again at 53912da or later.
 
 The top's sign-off of pair-rel-2 was still running when this record was
-written: 21 checks had passed (among them ``equiv``, ``lvs``, ``rtl``,
+written: 25 checks had passed (among them ``equiv``, ``lvs``, ``rtl``,
 ``slack``, ``routing``, ``ir``, ``bench`` and ``coverage``) and none had
 failed. Its verdict and flat timing of 1.2 are not known.
 

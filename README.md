@@ -81,7 +81,7 @@ pass; the proof was run on the same copy by hand after the fix and passed.
 | Scan chains flushed, four-state reset, latency | every chain, none unknown, 9 cycles | 20 of 20, none, 7 | measurement scripts, rel-2 | met |
 | Idle-stream power, one stream of four | not set | 65.4 mW against 105.7 mW with four, 38.1% less, at TT (estimate) | `scripts/idle_power`, rel-2 | measured |
 | Top to GDS | GDS | built | pair-rel-2 | met |
-| Top sign-off, flat timing | SIGNOFF PASS, pass | still running when this commit was made: 21 checks had passed (among them `equiv`, `lvs`, `rtl`, `slack`, `routing`, `ir`, `bench`, `coverage`) and none had failed; flat timing not reached | pair-rel-2 | open |
+| Top sign-off, flat timing | SIGNOFF PASS, pass | still running when this commit was made: 25 checks had passed (among them `equiv`, `lvs`, `rtl`, `slack`, `routing`, `ir`, `bench`, `coverage`) and none had failed; flat timing not reached | pair-rel-2 | open |
 | Measurement scripts in `make signoff` | every script passes | all but the proof passed; the proof failed on its path (`build/eco/src has no RTL`), mended in 53912da | rel-2 | open until the next clean run |
 | Packet counter proof of the 1.2 copy | PASS, and FAIL on 1.0 | PASS; FAIL when the 1.0 RTL is given as the copy | `scripts/packet_count_proof.sh --src`, commit 53912da | met |
 | One clean `make signoff` with 1.2 | SIGNOFF PASS at both levels, every script passes | not yet: the run of cad75a2 cannot pass its proof step, and a run of 53912da or later has not been made | clean clone of cad75a2 | open |
