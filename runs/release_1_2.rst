@@ -82,6 +82,15 @@ stated rates, while the mapper searches. The descriptor coverage of
 stream changed the order of packets. The model ends a stop at the end of
 the MTP in progress.
 
+The interrupt case also clears CNT_PKT[0] and IRQ while the ingress gate is
+closed, and expects both to hold, with ``status_irq`` still high, as
+datasheet 6.3 says. This answers the block's mutant 13 of rel-2 (the
+ingress gate's test enable held at 1, which keeps the region clocked): on a
+copy of the 1.2 RTL with that pin tied high, ``gate_irq`` and
+``release_1_2`` both fail on the held counter (``CNT_PKT[0] after a clear
+with the ingress gate closed reads 00000000, expected 00000006``), and on the
+1.2 copy they pass.
+
 The stop case also fails a stream whose last word before the stop is not
 the last word of its MTP. On an earlier draw of the mutants run, the mapper's
 MTP boundary held at 1 (survivor 94) ended stops inside an MTP and passed;
@@ -116,7 +125,24 @@ Block sign-off of rel-2, last lines (``build/signoff/dpin_adapter_1_2_full``):
 The mutants run caught 28 of 30 (93.3%) and 18 of 20 control mutants
 (90%). Survivors: 13 (a regional gate's test enable held at 1), 21 and 99
 (constants of ``u_packet_buffer.descriptor_last``), 105
-(``u_packetizer.fetch_read`` held at 1). None has a better test yet.
+(``u_packetizer.fetch_read`` held at 1). Survivor 13 has a better test
+since: the interrupt case clears a counter and IRQ with the ingress gate
+closed (section 2).
+
+Survivors 21, 99 and 105 were probed by hand, and the probe is not in the
+tree. Copies of the 1.2 copy had each mutation written into the RTL
+(``descriptor_last`` reset to 2, reset to 1, ``fetch_read`` held at 1) and
+a monitor in the bench that printed every beat that moved at both
+adapters' transport ports. Eight runs (``workload``, ``saturation``,
+``streams``, ``short_rate``, ``release_1_2``, ``ready_toggle``, ``swap``,
+``errors``) moved 203,197 beats on each. Against the copy without a
+mutation, 21 and 99 changed no moved beat. 105 changed 41,975 beats, each
+only in bytes above ``pkt_bytes`` of a last beat, never a byte below it,
+``pkt_bytes``, ``pkt_first`` or ``pkt_last``. Read from the RTL, 21 and 99
+change the packet buffer's ``out_last`` and ``out_bytes`` only while no beat
+is offered. Interface section 3 leaves both kinds of value undefined and
+says that a check of the port must not depend on them, so these three have
+no better test and stay as survivors.
 
 Measurement scripts on rel-2, from the same run:
 

@@ -14,7 +14,7 @@ mkdir -p build/ci
 
 # Each lane runs its steps in order and writes one line per step to its
 # status file. The lanes run side by side: the flow to placement is mostly
-# single-threaded, and the sign-off runs of function take about as long.
+# single-threaded, and each sign-off run of function takes about as long.
 step() {
   local lane=$1
   local name=$2
@@ -37,13 +37,15 @@ signoff_step() {
   signoff run "$@" -j "$SIGNOFF_CORES" --out "$out"
 }
 
-SIGNOFF_CORES=${SIGNOFF_CORES:-4}
+# Three threads for each of the two sign-off runs and eight for the flow
+# (NUM_CORES) keep 14 of the 15 cores busy.
+SIGNOFF_CORES=${SIGNOFF_CORES:-3}
 ADAPTER_RESULTS=build/flow/dpin_adapter/results/asap7/dpin_adapter/rel_1_2
 PAIR_RESULTS=build/flow/dpin_pair/results/asap7/dpin_pair/rel_1_2
 
 # CI follows release 1.2, the current one. The copy is made before the lanes
-# start, because both read it.
-lanes=(source flow release_1_2)
+# start, because every lane reads it.
+lanes=(source flow adapter pair)
 rm -f build/ci/*.status
 for lane in "${lanes[@]}"; do
   : >"build/ci/$lane.status"
@@ -65,17 +67,21 @@ flow_lane() {
 }
 
 # Function of release 1.2 at both levels, and the proof of its 32-bit
-# packet counter
-release_1_2_lane() {
-  step release_1_2 adapter_function signoff_step build/ci/adapter_function \
+# packet counter, in two lanes of their own beside the flow
+adapter_lane() {
+  step adapter adapter_function signoff_step build/ci/adapter_function \
     signoff/dpin_adapter_1_2.toml --only lock,design,bench,coverage,mutants
-  step release_1_2 pair_function signoff_step build/ci/pair_function \
+}
+
+pair_lane() {
+  step pair pair_function signoff_step build/ci/pair_function \
     signoff/dpin_pair_1_2.toml --only lock,design,bench,coverage,mutants
-  step release_1_2 count_proof scripts/packet_count_proof.sh --src build/release_1_2/src
+  step pair count_proof scripts/packet_count_proof.sh --src build/release_1_2/src
 }
 
 flow_lane &
-release_1_2_lane &
+adapter_lane &
+pair_lane &
 wait
 
 # ----------------------------------------------------------------------------
