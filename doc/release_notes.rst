@@ -17,6 +17,7 @@ Version Commit  Block run
 ======= ======= =========
 1.0     2044256 full-10
 1.1     ed5ea2f eco-3
+1.2     8520cb3 rel-3
 ======= ======= =========
 
 .. end release
@@ -24,12 +25,102 @@ Version Commit  Block run
 Release 1.1 is an ECO on the routed database of release 1.0. Nothing
 changes at the pins, so the abstract, the pin map and the constraints of
 1.0 stay valid, and the router's top level needs only the new GDS, netlist,
-Liberty views and parasitics.
+Liberty views and parasitics. Release 1.2 is a new layout of the 1.0 RTL
+with the 1.1 and 1.2 patches. Its pins are those of 1.0, but they lie where
+the new run placed them, so the router's top level takes every view of the
+1.2 package, the abstract and pin map included.
 
-2. Release 1.1
+2. Release 1.2
 ==============
 
 2.1 Change for software
+-----------------------
+
+ID reads ``32'h4450_0102``. Release 1.2 mends eight function defects of
+1.1, which the Arda-DPIN DisplayPort IN Adapter Datasheet lists in section
+14: the descrambler steps the Galois register of DisplayPort 2.1;
+``status_irq``, ``status_link_up``, LANE_LOCK and LINK_UP follow while the
+ingress gate is closed; SWAP commands given while it is closed are kept
+and acted on; the FIFO's words from before the gate opened are flushed;
+the discontinuity flag survives a stop; a stop ends at the end of the MTP
+in progress when no further word comes; and one stream may start a packet
+in every core cycle.
+No register or field is added (Arda-DPIN Ports and Registers, section 5).
+
+2.2 Build and sign-off
+----------------------
+
+The block was laid out again from the patched RTL as run rel-3, with the
+top level as run pair-rel-3, by one ``make -j3 signoff`` in a clean clone
+of commit 8520cb3 with an empty build folder. The block ended SIGNOFF PASS
+there (28 passed; setup +88.8 ps at SS, hold +11.6 ps at FF), and every
+measurement script passed (the project's README, section Release 1.2,
+gives the figures). The top's sign-off, its release bars and flat timing
+of 1.2 had not ended when these notes were written. Commit 473142a adds
+two checks to the testbench and changes no RTL, flow or constraint;
+``signoff run --release`` ran on the same layouts with its sources. On the
+block it ended SIGNOFF PASS (29 passed, ``record`` included).
+
+2.3 Contents
+------------
+
+The package is built by ``make handoff VERSION=1.2 RUN=NAME`` under
+``build/handoff``. Its files are listed below, with the SHA-256 sum of the
+layout and of the netlist.
+
+.. begin contents 1.2
+
+========================== =========================== ====================================================================
+File                       Contents                    SHA-256
+========================== =========================== ====================================================================
+``clock_table.rst``        clock table
+``dpin_adapter.gds``       layout                      ``e177fe1006459fcda3738f2564acfd4d7fe8d211089f84ee9e737e3c185f28c0``
+``dpin_adapter.lef``       abstract
+``dpin_adapter.v``         routed netlist              ``abd9d194778cbc11bb51668a0f10a7e979c40ebf5f8a9b95e71eee3d486d98bf``
+``dpin_adapter_ff.lib``    timing model, FF corner
+``dpin_adapter_ff.spef``   parasitics, FF corner
+``dpin_adapter_func.sdc``  constraints, mode ``func``
+``dpin_adapter_shift.sdc`` constraints, mode ``shift``
+``dpin_adapter_ss.lib``    timing model, SS corner
+``dpin_adapter_ss.spef``   parasitics, SS corner
+``dpin_adapter_tt.lib``    timing model, TT corner
+``dpin_adapter_tt.spef``   parasitics, TT corner
+``integration.rst``        integration notes
+``pin_map.rst``            pin map
+========================== =========================== ====================================================================
+
+.. end contents 1.2
+
+The views are written as for 1.0 (section 4.1): each Liberty view in a
+session with its corner alone, from constraints without a driving cell.
+
+2.4 Pending items
+-----------------
+
+The rows below are those of ``signoff/pending`` when the package was
+built. Both concern releases 1.1 and 1.1.1, not 1.2.
+
+.. begin pending 1.2
+
+============================== =======================================================================
+Item                           Figure and cause
+============================== =======================================================================
+``macro_hold_1_1``             9,067 cells added against the repair line of 9,000 in release 1.1 (run
+                               eco-4), once its 72 tap and 4 scan enable buffers are counted by their
+                               ECO mark; release 1.1.1 removes the 1.1 hold buffers that the change
+                               never needed
+``dpin_adapter_1_1_1:routing`` 25 spacing violations (corner spacing on M2 and M3, end of line on M4)
+                               between the 96 nets of the scratch route and held nets in run timing-1;
+                               the router of the scratch session did not apply these rules against
+                               special wiring
+============================== =======================================================================
+
+.. end pending 1.2
+
+3. Release 1.1
+==============
+
+3.1 Change for software
 -----------------------
 
 CNT_PKT[s] holds 32 bits and saturates at ``32'hFFFF_FFFF``, about 110 s
@@ -38,7 +129,7 @@ about 1.7 ms. ID reads ``32'h4450_0101``, and its low byte is the minor
 revision. No other register, field or behaviour changes (Arda-DPIN Ports
 and Registers, section 5).
 
-2.2 ECO against its goals
+3.2 ECO against its goals
 -------------------------
 
 The ECO ran on the routed database of run full-12 as run eco-3, in the
@@ -71,7 +162,7 @@ then passed on both 1.1 configurations on the same builds. Setup at SS is
 +10.2 ps, against +72.7 ps in 1.0, on a path through a tap buffer of the
 change (ECO run record, section 6).
 
-2.3 Contents
+3.3 Contents
 ------------
 
 The package is built by ``make handoff VERSION=1.1`` under
@@ -112,7 +203,7 @@ the shift-mode arcs on ``scan_clk``, each with the condition
 their ``scan_clk`` pins and must hold ``scan_clk`` at 0 in functional mode
 (Arda-DPIN Integration Notes).
 
-2.4 Pending items
+3.4 Pending items
 -----------------
 
 .. begin pending 1.1
@@ -123,9 +214,9 @@ No item is pending.
 
 The section above was written when the package was built. The repair
 line of 1.1 (``macro_hold_1_1``) has been listed in ``signoff/pending``
-since the count was corrected (section 2.2).
+since the count was corrected (section 3.2).
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 The figures of the 1.0 package come from run full-10, which one ``make
@@ -133,10 +224,10 @@ signoff`` built from a clean checkout of commit 2044256, together with the
 top level as run pair-8. Both levels ended SIGNOFF PASS in that run, the
 measurement scripts and the flat timing script passed, and ``signoff run
 --release`` then passed on both levels on the same builds. No item is
-pending (section 3.2). ``make handoff VERSION=1.0`` still builds this
+pending (section 4.2). ``make handoff VERSION=1.0`` still builds this
 package from the 1.0 database.
 
-3.1 Contents
+4.1 Contents
 ------------
 
 The package is built by ``make handoff VERSION=1.0`` under
@@ -176,7 +267,7 @@ SDC files read no file outside the package, and their port budgets count
 from the register clock pins that sign-off picked at the SS corner. Their
 use is described in the Arda-DPIN Integration Notes.
 
-3.2 Pending items
+4.2 Pending items
 -----------------
 
 Any item that fails the project's sign-off is listed below with its figure

@@ -1,6 +1,6 @@
-=========================================
-Release 1.2 Run Record (runs rel-1, rel-2)
-=========================================
+============================================
+Release 1.2 Run Record (runs rel-1 to rel-3)
+============================================
 
 1. Change
 =========
@@ -177,3 +177,74 @@ failed. Its verdict and flat timing of 1.2 are not known.
 CI (``.ci/run``) in a clean clone of 53912da, with an empty HOME, the flow
 at four threads and each sign-off run at three, passed all ten steps in
 3,132 s beside that run.
+
+4. Clean run of 8520cb3 and release bars
+=========================================
+
+The machine was replaced before this run, so the build folder began empty.
+One ``make -j3 signoff NUM_CORES=8`` in a clean clone of commit 8520cb3
+started at 18:09:51 and built block run rel-3 (views at 20:12) and top run
+pair-rel-3 (GDS at 20:35). The block took two hours, against 45 minutes
+for rel-2, because hand probes and a CI run shared the machine with it.
+Rel-3 repeats rel-2 in every figure that sign-off records: no row of
+``runs/signoff.csv`` changed.
+
+Block sign-off of rel-3, last lines (``build/signoff/dpin_adapter_1_2_full``):
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 6735 s
+   PASS  drc          3 of 3 items passed, 6759 s
+   PASS  mutants      2 of 2 items passed, 6980 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS dpin_adapter_1_2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... setup_slack_ns=0.088773 hold_slack_ns=0.011578 timed_endpoints=32336 exceptions=16 ...
+
+That run's bench is the one of 8520cb3, so its mutants run still lists
+survivor 13. The run of 473142a's bench in CI catches it (29 of 30, control
+18 of 20); 21, 99 and 105 stay (section 3).
+
+Measurement scripts on rel-3, from the same run:
+
+.. code-block:: text
+
+   slow   core   all        6248    28   261.9   305.7   277.4    43.9    44.3    36.1
+   clock table: PASS insertion within 350 ps (core_clk, rx_clk) and 420 ps (cfg_clk), skew and cfg_clk balance within 80 ps
+   gating_share: PASS 6194 of 6220 core_clk flops (99.58%) behind a regional gate, at least 85.0%
+   vt_mix: PASS SLVT 24.23% of 56275 cells against at most 32.0%
+   utilization: PASS placed utilization 53.64% against 52.0% +- 2.0 points
+   macro_hold: PASS 655 cells in front of the SRAM inputs, 8548 cells added by the flow and ECOs (0 of them ECO buffers by mark) against a repair line of 9000
+   scan shift: PASS every one of 20 chains flushed
+   latency: PASS worst 7 cycles, limit 9
+   reset_xcheck: PASS no control output X after settling (rtl)
+   idle_power: total at TT, full 105.659 mW, idle 65.426 mW, saving 40.233 mW (38.1%)
+   packet_count_proof: eco PASS as required
+   packet_count_proof: eco_cover PASS as required
+   packet_count_proof: release_1_0 FAIL as required
+   packet_count_proof: PASS
+   measure 1.2: every script passed
+
+``signoff run signoff/dpin_adapter_1_2.toml --release`` ran on rel-3 with
+the sources of 473142a (its bench included), in a clone of that commit
+whose build folder held a copy of the clean run's flow results
+(``build/signoff/adapter_1_2_release``, 20:43 to 22:43):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 7143 s
+           note: survivor 21 (all): bit 1 of a constant inverted in 'memwr_v2', in the logic of u_packet_buffer.descriptor_last (Yosys's $memwr_v2, pin DATA, bit 1 of 5)
+           note: survivor 99 (control): .../rtl/packet_buffer.sv:80: bit 0 of a constant inverted in 'for (int i = 0; i < DESCRIPTORS; i++) begin', in the logic of u_packet_buffer.descriptor_last
+           note: survivor 105 (control): .../rtl/packetizer.sv:577: u_packetizer.fetch_read stuck at 1
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS dpin_adapter_1_2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make handoff VERSION=1.2 RUN=rel-3`` ran in the clean clone once the
+block's sign-off had ended (23:04 to 23:09). Every stage reported its
+inputs unchanged, both stand-alone SDC files matched the constraints as
+sign-off read them, the pin map matched the netlist (558 signal pins) and
+the clock table and gating share passed. It wrote ``doc/handoff/1.2`` and
+the 1.2 rows of the release notes.
+
+The top's sign-off of pair-rel-3 (``build/signoff/dpin_pair_1_2_full``) and
+its release bars were still running when this record was written: 25 and 25
+checks had passed, and none had failed. Flat timing of 1.2 had not started.

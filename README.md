@@ -21,7 +21,7 @@ Releases 1.1 and 1.1.1 were ECOs on routed databases. Their stages
 (`eco/eco.mk`, `eco/timing.mk`) stay in the tree, outside the build and CI,
 and run at commit ce71f43.
 
-![dpin_adapter 1.2, routed, M2 to M7, regions and macros labelled (run rel-2, drawn by flow/dpin_adapter/routed_image.py)](runs/routed_small.png)
+![dpin_adapter 1.2, routed, M2 to M7, regions and macros labelled (run rel-2, whose layout rel-3 repeats; drawn by flow/dpin_adapter/routed_image.py)](runs/routed_small.png)
 
 ## Test command
 
@@ -30,19 +30,20 @@ make test
 ```
 
 `.ci/run` installs what is missing on a fresh machine and calls this
-command, which follows release 1.2 in ten steps and three lanes. It makes
+command, which follows release 1.2 in ten steps and four lanes. It makes
 the patched copy, then lints it, runs its testbench (22 runs), takes the
 1.2 block through global placement, holds the placed block to the
 floorplan and scan rules and runs `signoff --early` on it, synthesizes the
-1.2 top and runs `--early` on its netlist; beside that, it runs `lock`,
-`design`, `bench`, `coverage` and `mutants` of both 1.2 configurations and
-the proof of the 32-bit packet counter. Each sign-off run takes four
-threads. In a clean clone of commit 53912da, with an empty HOME and with
-the flow at four threads and each sign-off run at three, `.ci/run` passed
-all ten steps in 52 minutes 12 seconds on this machine, while a clean
-`make -j3 signoff` ran beside it; the two function sign-off runs take 26
-minutes each, one after the other. That is over the 20 minutes aimed at,
-and within the 180 allowed.
+1.2 top and runs `--early` on its netlist; beside that, two lanes run
+`lock`, `design`, `bench`, `coverage` and `mutants` of the 1.2 block and of
+the 1.2 top, and the proof of the 32-bit packet counter. By default the
+flow takes eight threads and each sign-off run three. In a clean clone of
+commit 473142a, with an empty HOME, the flow at four threads and each
+sign-off run at two, and at the lowest priority (`nice 19`) beside a clean
+`make -j3 signoff` and a release sign-off run, `.ci/run` passed all ten
+steps in 57 minutes 52 seconds on this machine; the two function sign-off
+runs took 53 and 58 minutes side by side. That is over the 20 minutes
+aimed at, and within the 180 allowed. It was not timed on an idle machine.
 
 `make signoff` builds release 1.2 from a clean checkout: the patched copy,
 the block to GDS and its views, the top to GDS, the full sign-off of both
@@ -57,42 +58,44 @@ VERSION=1.2 RUN=NAME` builds the 1.2 hand-off package under
 
 Each of the eight cases of release 1.2 has a run in the testbench that
 fails on release 1.1 with its own miss (`make release-cases`) and passes on
-1.2 (`runs/release_1_2.rst`, section 2). Block run rel-2 and top run
-pair-rel-2 were built by one `make -j3 signoff` in a clean clone of commit
-cad75a2 with an empty build folder (`runs/release_1_2.rst`, section 3).
-
-The table gives the targets of 1.2 against that run as far as it had gone
-when this commit was made. The run was made before the proof's fix of
-commit 53912da, so its measurement step runs the proof where it cannot
-pass; the proof was run on the same copy by hand after the fix and passed.
+1.2 (`runs/release_1_2.rst`, section 2). Block run rel-3 and top run
+pair-rel-3 were built by one `make -j3 signoff NUM_CORES=8` in a clean clone
+of commit 8520cb3 with an empty build folder, started at 18:09:51 on
+2026-12-22 (`runs/release_1_2.rst`, section 4). Rel-3 repeats rel-2 of the
+earlier clean run in every figure below. Commit 473142a then added two
+checks to the interrupt case and ran the function sign-off in two CI
+lanes; it changes no RTL, flow or constraint, so the layout stands.
+`signoff run --release` ran on the layouts of rel-3 and pair-rel-3 with the
+sources of 473142a, so its function checks include the new bench.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Each case fails on 1.1 and passes on 1.2 | 8 of 8 | 8 of 8 fail on 1.1 with their own miss; all 22 bench runs pass on 1.2 | `make release-cases`, bench of the copy, commit cad75a2 | met |
-| Function sign-off, both levels (`lock`, `design`, `bench`, `coverage`, `mutants`) | PASS | PASS at both levels | CI in clean clones of cad75a2 and 53912da | met |
-| Placed utilization | 52% +- 2 points | 53.64% | `scripts/utilization`, rel-2 | met |
-| Routed setup, `func`, SS / hold, FF, block | no miss | +93.3 ps / +11.6 ps (flow's final reports) | rel-2 | met |
-| Block sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`bench` 16.0 / 16.0 bytes per cycle; setup +88.8 ps at SS, hold +11.6 ps at FF, estimate) | rel-2 | met |
-| Insertion delay / skew, `core_clk`, SS | at most 350 / 80 ps | 305.7 / 43.9 ps | `scripts/clock_table`, rel-2 | met |
-| Insertion delay, `cfg_clk` / `rx_clk`, SS | at most 420 / 350 ps | 316.7 / 154.5 ps | `scripts/clock_table`, rel-2 | met |
-| `core_clk` flops behind a regional gate | at least 85% | 99.58% (6,194 of 6,220) | `scripts/gating_share`, rel-2 | met |
-| SLVT share of cells | at most 32% | 24.23% of 56,275 | `scripts/vt_mix`, rel-2 | met |
-| Clock, hold and repair cells, block | at most 9,000 | 8,548 | `scripts/macro_hold`, rel-2 | met |
-| Scan chains flushed, four-state reset, latency | every chain, none unknown, 9 cycles | 20 of 20, none, 7 | measurement scripts, rel-2 | met |
-| Idle-stream power, one stream of four | not set | 65.4 mW against 105.7 mW with four, 38.1% less, at TT (estimate) | `scripts/idle_power`, rel-2 | measured |
-| Top to GDS | GDS | built | pair-rel-2 | met |
-| Top sign-off, flat timing | SIGNOFF PASS, pass | still running when this commit was made: 25 checks had passed (among them `equiv`, `lvs`, `rtl`, `slack`, `routing`, `ir`, `bench`, `coverage`) and none had failed; flat timing not reached | pair-rel-2 | open |
-| Measurement scripts in `make signoff` | every script passes | all but the proof passed; the proof failed on its path (`build/eco/src has no RTL`), mended in 53912da | rel-2 | open until the next clean run |
-| Packet counter proof of the 1.2 copy | PASS, and FAIL on 1.0 | PASS; FAIL when the 1.0 RTL is given as the copy | `scripts/packet_count_proof.sh --src`, commit 53912da | met |
-| One clean `make signoff` with 1.2 | SIGNOFF PASS at both levels, every script passes | not yet: the run of cad75a2 cannot pass its proof step, and a run of 53912da or later has not been made | clean clone of cad75a2 | open |
-| Release bars, hand-off package 1.2 | `signoff run --release` passes; package built | not run | | open |
+| Each case fails on 1.1 and passes on 1.2 | 8 of 8 | 8 of 8 fail on 1.1 with their own miss; all 22 bench runs pass on 1.2 | `make release-cases`, `make release-bench`, commit 473142a | met |
+| Function sign-off, both levels (`lock`, `design`, `bench`, `coverage`, `mutants`) | PASS | PASS at both levels; mutants block 29 of 30 (control 18 of 20), top 28 of 30 (control 20 of 20) | CI, clean clone of 473142a | met |
+| Placed utilization | 52% +- 2 points | 53.64% | `scripts/utilization`, rel-3 | met |
+| Block sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`bench` 16.0 / 16.0 bytes per cycle; setup +88.8 ps at SS, hold +11.6 ps at FF, estimate) | rel-3 | met |
+| Insertion delay / skew, `core_clk`, SS | at most 350 / 80 ps | 305.7 / 43.9 ps | `scripts/clock_table`, rel-3 | met |
+| Insertion delay, `cfg_clk` / `rx_clk`, SS | at most 420 / 350 ps | 316.7 / 154.5 ps | `scripts/clock_table`, rel-3 | met |
+| `core_clk` flops behind a regional gate | at least 85% | 99.58% (6,194 of 6,220) | `scripts/gating_share`, rel-3 | met |
+| SLVT share of cells | at most 32% | 24.23% of 56,275 | `scripts/vt_mix`, rel-3 | met |
+| Clock, hold and repair cells, block | at most 9,000 | 8,548 | `scripts/macro_hold`, rel-3 | met |
+| Scan chains flushed, four-state reset, latency | every chain, none unknown, 9 cycles | 20 of 20, none, 7 | measurement scripts, rel-3 | met |
+| Idle-stream power, one stream of four | not set | 65.4 mW against 105.7 mW with four, 38.1% less, at TT (estimate) | `scripts/idle_power`, rel-3 | measured |
+| Packet counter proof of the 1.2 copy | PASS, and FAIL on 1.0 | PASS (`eco`, `eco_cover`); the 1.0 RTL fails (`release_1_0` FAIL as required) | `scripts/packet_count_proof.sh --src`, in the clean run | met |
+| Top sign-off | SIGNOFF PASS | still running when this commit was made: 25 checks had passed (among them `equiv`, `lvs`, `rtl`, `slack`, `routing`, `macros`) and none had failed | pair-rel-3 | open |
+| Flat setup / hold, both modes | no miss, no unconstrained endpoint | not reached: `make signoff` runs it after the top's sign-off | `scripts/flat_timing`, rel-3 and pair-rel-3 | open |
+| One clean `make signoff` with 1.2 | SIGNOFF PASS at both levels, every script passes | block SIGNOFF PASS (28 passed) and every measurement script passed, the proof included; the top's sign-off and flat timing still running | clean clone of 8520cb3 | open |
+| Release bars | `signoff run --release` passes | block: SIGNOFF PASS, 29 passed, `record` included (mutants 29 of 30, control 18 of 20); top: still running, 25 checks passed and none failed | rel-3, pair-rel-3 with the sources of 473142a | met for the block, open for the top |
+| Hand-off package 1.2 | built | built by `make handoff VERSION=1.2 RUN=rel-3` in the clean clone: both SDC checks and the pin check pass, 14 files (`doc/release_notes.rst`, section 2.3) | rel-3 | met |
 
-Release 1.2 is not yet signed off. Release 1.1 is signed off at both
-levels, but its descrambler steps a Fibonacci register where the datasheet
-(section 3.3) gives the Galois register of DisplayPort 2.1, so it cannot
-receive a standard source, and it carries the other seven defects above.
-An integrator should plan on 1.2 and take it once its clean `make signoff`
-has passed.
+Release 1.2 is signed off at the block but not yet at the top: the top's
+sign-off, its release bars and flat timing of 1.2 had not ended when this
+commit was made. An integrator should plan on 1.2, whose package is built,
+and take it once the top's sign-off and flat timing have passed. Release
+1.1 is signed off at both levels, but its descrambler steps a Fibonacci
+register where the datasheet (section 3.3) gives the Galois register of
+DisplayPort 2.1, so it cannot receive a standard source, and it carries the
+other seven defects above.
 
 ## Release 1.1.1, stopped
 
@@ -194,22 +197,36 @@ block with 4 streams holds 47,555 cells (place-v2), the nearest to the
 
 ## Status
 
-Release 1.2 is not yet signed off. Its block (rel-2) ended `SIGNOFF PASS
-dpin_adapter_1_2: 28 passed` in the clean `make -j3 signoff` of cad75a2,
-and every measurement script but the proof passed on it; the top (pair-rel-2)
-was built to GDS in the same run, and the state of its sign-off and flat
-timing when this commit was made is in the table above. Open for 1.2: the
-top's sign-off and flat timing, one clean `make signoff` that passes at
-both levels with the mended proof step, `signoff run --release` on both
-levels and the 1.2 hand-off package. The function sign-off of both levels
-and the bench cases are met (section Release 1.2). Weaknesses of 1.2: the
-block's mutants run of rel-2 caught 28 of 30 (control 18 of 20) and left
-four survivors without a better test yet: 13 (a regional gate's test enable
-held at 1, which only wastes clock power), 21 and 99 (constants of the
-packet buffer's `descriptor_last`) and 105 (`u_packetizer.fetch_read` held
-at 1). Survivor 94 of the earlier run (the mapper's MTP boundary held at 1)
-is caught since the stop case fails a stream that ends inside an MTP
-(`runs/release_1_2.rst`).
+Release 1.2 is signed off at the block: rel-3 ended `SIGNOFF PASS
+dpin_adapter_1_2: 28 passed` in the clean `make -j3 signoff` of 8520cb3,
+every measurement script passed on it, and `signoff run --release` on rel-3
+with the sources of 473142a ended `SIGNOFF PASS dpin_adapter_1_2: 29
+passed`. The hand-off package of rel-3 is built. Open for 1.2: the top's
+sign-off of pair-rel-3 in the clean run and its release bars were still
+running when this commit was made (25 and 25 checks passed, none failed),
+and flat timing of 1.2, which `make signoff` runs after the top's sign-off,
+had not started. So the one clean `make signoff` that passes at both levels
+is not yet shown.
+
+Weaknesses of 1.2:
+
+- The block's mutants run of 473142a's bench (CI) caught 29 of 30 (control
+  18 of 20). Survivor 13 (the ingress gate's test enable held at 1) is
+  caught since the interrupt case clears a counter and IRQ with the gate
+  closed. Survivors 21 and 99 (reset constants of the packet buffer's
+  `descriptor_last`) and 105 (`u_packetizer.fetch_read` held at 1) change
+  only port values that the interface leaves undefined: a probe by hand
+  over 203,197 moved beats found 105 only in bytes above `pkt_bytes` of
+  last beats, and 21 and 99 in no moved beat (`runs/release_1_2.rst`,
+  section 3). They have no better test.
+- The top's mutants run caught 28 of 30 (control 20 of 20). Its survivors
+  23 and 28 are clear addresses of a stream buffer's drop mask, whose reset
+  value every line write overwrites, as in 1.0.
+- The DisplayPort 2.1 standard is not on this machine, so the descrambler's
+  register and key bytes come from the polynomial and seeds that the
+  datasheet gives and were not checked against the standard's text.
+- The clean run's block sign-off used the bench of 8520cb3, which did not
+  yet catch survivor 13. The release bars were run with 473142a's bench.
 
 Release 1.1 is signed off at both levels. The one `make signoff` from a
 clean checkout of ed5ea2f built 1.0 from the RTL and signed it off again
