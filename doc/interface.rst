@@ -50,10 +50,10 @@ Port                    Dir   Width  Clock        Meaning
 ``status_link_up``      out   1      core         all four lanes are in block lock
 ======================= ===== ====== ============ =============================================================
 
-While both ``core_rst_n`` and ``cfg_rst_n`` are asserted, and in the core
-cycle that ends on the first edge after their release, ``cfg_phase`` is high
-although ``cfg_clk`` does not rise. The AXI port is closed then, and the
-top's ``cfg_phase`` register is held low by its reset.
+``cfg_phase`` is high in the core cycle after each ``core_clk`` edge at
+which both ``core_rst_n`` and ``cfg_rst_n`` are asserted, although
+``cfg_clk`` does not rise at the end of that cycle. The AXI port is closed
+then, and the top's ``cfg_phase`` register is held low by its reset.
 
 The PHY ports are on the west edge, the transport ports and ``pkt_ready``
 on the east edge, the AXI ports, ``cfg_rst_n`` and the status ports on the
@@ -173,7 +173,9 @@ Bits      Value     Meaning
 Release 1.1 differs from this description in its ID, which reads
 ``32'h4450_0101``, and in the registers that it leaves frozen while the
 ingress gate is closed (datasheet, section 6.3): ``status_irq``,
-``status_link_up``, STATUS.LANE_LOCK, LINK_UP, MTP_LOCK and the swap state.
+``status_link_up``, STATUS.LANE_LOCK, LINK_UP, MTP_LOCK and the swap state,
+and in its counters and sticky flags, which saw the rx events and FIFO drops
+of a closed period by their parity when the gate opened.
 Release 1.0 also reads ``32'h4450_0100`` in ID, and its CNT_PKT[s] holds 16
 bits ([15:0]), saturates at ``16'hFFFF`` and reads 0 in bits 31 to 16. The
 ports are the same in all three releases.

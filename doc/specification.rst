@@ -514,13 +514,14 @@ Reset          Effect                                                    Ports d
 ============== ========================================================= ===========================================
 
 The divider is reset only while both ``core_rst_n`` and ``cfg_rst_n`` are
-asserted, so either reset alone leaves ``cfg_clk`` running. In reset it holds
-``cfg_clk`` high. When both resets are released between two ``core_clk``
-rising edges, ``cfg_clk`` falls at the first of the edges that follow and
-rises at the second. While both resets are asserted, and in the core cycle
-that ends on the first edge after their release, ``cfg_phase`` is high
-although ``cfg_clk`` does not rise. The AXI port is closed then, and the
-top's ``cfg_phase`` register is held low by its reset.
+asserted, so either reset alone leaves ``cfg_clk`` running. In reset it
+holds ``cfg_clk`` high. When both resets are released between two
+``core_clk`` rising edges, ``cfg_clk`` falls at the first of the edges that
+follow and rises at the second. ``cfg_phase`` is high in the core cycle
+after each ``core_clk`` edge at which both ``core_rst_n`` and ``cfg_rst_n``
+are asserted, although ``cfg_clk`` does not rise at the end of that cycle.
+The AXI port is closed then, and the top's ``cfg_phase`` register is held
+low by its reset.
 
 Because ``cfg_clk`` is stopped while both resets are asserted, the
 ``cfg_clk`` registers are cleared only by its first edges after the release,
@@ -761,7 +762,8 @@ Release 1.2 changes the function of 1.1 as follows.
    seeds, so a standard source never reached MTP lock.
 2. The status outputs, LANE_LOCK and LINK_UP follow, and SWAP commands are
    kept, while the ingress gate is closed, and the FIFO is flushed when the
-   gate opens (section 6.3).
+   gate opens (section 6.3). rx events and words that arrive while the gate
+   is closed are no longer counted.
 3. A stream that stops after a drop keeps its pending discontinuity flag
    until its last MTP has been steered (section 5.4).
 4. A stop ends at the end of the MTP in progress, also when no word follows
