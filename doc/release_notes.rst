@@ -17,7 +17,7 @@ Version Commit  Block run
 ======= ======= =========
 1.0     2044256 full-10
 1.1     ed5ea2f eco-3
-1.2     8520cb3 rel-3
+1.2     228a4be rel-4
 ======= ======= =========
 
 .. end release
@@ -50,16 +50,15 @@ No register or field is added (Arda-DPIN Ports and Registers, section 5).
 2.2 Build and sign-off
 ----------------------
 
-The block was laid out again from the patched RTL as run rel-3, with the
-top level as run pair-rel-3, by one ``make -j3 signoff`` in a clean clone
-of commit 8520cb3 with an empty build folder. The block ended SIGNOFF PASS
-there (28 passed; setup +88.8 ps at SS, hold +11.6 ps at FF), and every
-measurement script passed (the project's README, section Release 1.2,
-gives the figures). The top's sign-off, its release bars and flat timing
-of 1.2 had not ended when these notes were written. Commit 473142a adds
-two checks to the testbench and changes no RTL, flow or constraint;
-``signoff run --release`` ran on the same layouts with its sources. On the
-block it ended SIGNOFF PASS (29 passed, ``record`` included).
+The block was laid out again from the patched RTL as run rel-4, with the
+top level as run pair-rel-4, by one ``make -j3 signoff`` in a clean clone
+of commit 228a4be with an empty build folder. Both levels ended SIGNOFF
+PASS there: the block with 28 passed (setup +88.8 ps at SS, hold +11.6 ps
+at FF), the top with 29 passed (setup +51.2 ps at SS, hold +15.5 ps at
+FF). Every measurement script passed, and flat timing of both levels passed
+in both modes at SS and FF (the project's README, section Release 1.2,
+gives the figures). ``signoff run --release`` then passed on both levels
+on the same builds (29 and 30 passed, ``record`` included).
 
 2.3 Contents
 ------------
@@ -74,7 +73,7 @@ layout and of the netlist.
 File                       Contents                    SHA-256
 ========================== =========================== ====================================================================
 ``clock_table.rst``        clock table
-``dpin_adapter.gds``       layout                      ``e177fe1006459fcda3738f2564acfd4d7fe8d211089f84ee9e737e3c185f28c0``
+``dpin_adapter.gds``       layout                      ``1d46a7cfd070f48b1269477c1e79daeb3cdb0ee5b146a6ba26d57fc6c90d146d``
 ``dpin_adapter.lef``       abstract
 ``dpin_adapter.v``         routed netlist              ``abd9d194778cbc11bb51668a0f10a7e979c40ebf5f8a9b95e71eee3d486d98bf``
 ``dpin_adapter_ff.lib``    timing model, FF corner

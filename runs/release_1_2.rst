@@ -1,5 +1,5 @@
 ============================================
-Release 1.2 Run Record (runs rel-1 to rel-3)
+Release 1.2 Run Record (runs rel-1 to rel-4)
 ============================================
 
 1. Change
@@ -248,3 +248,126 @@ the 1.2 rows of the release notes.
 The top's sign-off of pair-rel-3 (``build/signoff/dpin_pair_1_2_full``) and
 its release bars were still running when this record was written: 25 and 25
 checks had passed, and none had failed. Flat timing of 1.2 had not started.
+
+5. Clean run of 228a4be, both levels
+====================================
+
+The run of section 4 was stopped while the top's ``drc`` had 3 of its 116
+windows left. One ``make -k -j3 signoff NUM_CORES=8 SIGNOFF_CORES=10`` in a
+new clean clone of commit 228a4be, with an empty build folder, started at
+02:33:16 on 2026-12-23 and ended at 05:58:19 (3 hours 25 minutes) with exit
+status 0. It built block run rel-4 (views at 04:16, detailed route 2,716 s)
+and top run pair-rel-4 (detailed route 507 s), signed off both levels, ran
+the measurement scripts and flat timing. Only the release sign-off runs
+below shared the machine with it. Commit 228a4be holds the RTL, bench, flow
+and constraints of 473142a; the commits after it change documents and run
+records only.
+
+The block's final timing repeats rel-3 (slow setup +93.3 ps, fast hold
++11.6 ps in the flow's report). Its sign-off ran the bench of 228a4be,
+whose interrupt case catches mutant 13 (section 3), so only 21, 99 and 105
+survive:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2509 s
+   PASS  gatesim      24 of 24 items passed, 2646 s
+   PASS  mutants      2 of 2 items passed, 2697 s
+           note: survivor 21 (all): bit 1 of a constant inverted in 'memwr_v2', in the logic of u_packet_buffer.descriptor_last (Yosys's $memwr_v2, pin DATA, bit 1 of 5)
+           note: survivor 99 (control): .../rtl/packet_buffer.sv:80: bit 0 of a constant inverted in 'for (int i = 0; i < DESCRIPTORS; i++) begin', in the logic of u_packet_buffer.descriptor_last
+           note: survivor 105 (control): .../rtl/packetizer.sv:577: u_packetizer.fetch_read stuck at 1
+   SIGNOFF PASS dpin_adapter_1_2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... setup_slack_ns=0.088773 hold_slack_ns=0.011578 timed_endpoints=32336 exceptions=16 ...
+
+Its figures equal rel-3's, so the block rows of ``runs/signoff.csv`` did not
+change. Every measurement script passed with the figures of rel-3
+(section 4): clock table, gating share 99.58%, SLVT 24.23% of 56,275
+cells, utilization 53.64%, 8,548 repair cells, 20 of 20 chains flushed,
+latency 7 cycles, no control output unknown after reset, idle power 65.426
+against 105.659 mW, and the counter proof (``eco`` and ``eco_cover`` PASS,
+``release_1_0`` FAIL as required).
+
+Top sign-off of pair-rel-4 (``build/signoff/dpin_pair_1_2_full``):
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 860 s
+   PASS  power        5 of 5 items passed, 1628 s
+   PASS  bench        18 of 18 items passed, 1806 s
+   PASS  coverage     3 of 3 items passed, 2054 s
+   PASS  ir           2 of 2 items passed, 2056 s
+   PASS  gatesim      24 of 24 items passed, 2152 s
+   PASS  drc          3 of 3 items passed, 2831 s
+   PASS  mutants      2 of 2 items passed, 2900 s
+           note: survivor 23 (all): bit 4 of a constant inverted in 'memwr_v2', in the logic of u_adapter1.g_stream[0].u_stream_buffer.break_mask (Yosys's $memwr_v2, pin ADDR, bit 4 of 6)
+           note: survivor 28 (all): bit 1 of a constant inverted in 'memwr_v2', in the logic of u_adapter1.g_stream[2].u_stream_buffer.break_mask (Yosys's $memwr_v2, pin ADDR, bit 1 of 6)
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=231.76 period_ns=0.943 setup_slack_ns=0.051219 hold_slack_ns=0.015465 timed_endpoints=4302 exceptions=24 ...
+   SIGNOFF PASS dpin_pair_1_2: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The 16 ``dpin_pair_1_2`` rows that this run wrote are the first top rows of
+1.2 in ``runs/signoff.csv``. Survivors 23 and 28 invert bits of a reset
+address of ``break_mask`` in one stream buffer of the second adapter; they
+were not probed, and are listed as a weakness in the README.
+
+Flat timing of 1.2 (``build/flat_timing_1_2/summary.txt``), both netlists
+with their parasitics, one corner a session:
+
+.. code-block:: text
+
+   flat timing: func  slow setup worst     51.3 ps TNS       0.0 ps  hold worst    33.5 ps TNS      0.0 ps
+   flat timing: func  fast setup worst    216.6 ps TNS       0.0 ps  hold worst    11.6 ps TNS      0.0 ps
+   flat timing: AXI inputs  hold  worst slack 88.6 ps, captured by a0_cfg_clk
+   flat timing: shift slow setup worst    760.4 ps TNS       0.0 ps  hold worst    33.5 ps TNS      0.0 ps
+   flat timing: shift fast setup worst    846.2 ps TNS       0.0 ps  hold worst    11.6 ps TNS      0.0 ps
+   flat timing: pass (summary in build/flat_timing_1_2/summary.txt)
+   make signoff exit 0
+
+``make handoff VERSION=1.2 RUN=rel-4`` ran in the same clone afterwards,
+in 7 minutes 38 seconds: every stage reported its inputs unchanged, both stand-alone SDC files matched the constraints as
+sign-off read them, the pin map matched the netlist (558 signal pins), and
+the clock table and gating share passed. It rewrote ``doc/handoff/1.2`` and
+the 1.2 rows of the release notes. The routed netlist has the SHA-256 of
+rel-3; the GDS differs from rel-3's in 1,760 bytes, every one of them in
+the date fields of its library and structure records.
+
+Release bars. Before the clean run's top had recorded its figures,
+``signoff run signoff/dpin_pair_1_2.toml --release -j 6`` was run once more
+on pair-rel-3 (the build of section 4, with the sources of b6b8f7f), from
+02:38 to 03:43. Every check passed but ``record``, which failed because
+``runs/signoff.csv`` then held no ``dpin_pair_1_2`` row:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3900 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for dpin_pair_1_2: run once with --record, and commit it
+   SIGNOFF FAIL dpin_pair_1_2 (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures are those that pair-rel-4 recorded afterwards. In the clean
+clone, ``signoff run --release`` then ran on rel-4 (from 04:49, four
+threads, ``build/signoff/adapter_1_2_release``) and on pair-rel-4 (from
+05:48, ten threads, ``build/signoff/pair_1_2_release``), the top's with the
+rows that pair-rel-4 had just written:
+
+.. code-block:: text
+
+   rel-4, 04:49 to 06:47:
+   PASS  drc          3 of 3 items passed, 6756 s
+   PASS  mutants      2 of 2 items passed, 7025 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS dpin_adapter_1_2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   pair-rel-4, 05:48 to 06:43:
+   PASS  drc          3 of 3 items passed, 3219 s
+   PASS  mutants      2 of 2 items passed, 3286 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dpin_pair_1_2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Their survivors are those of the full runs above. The top's ``record``
+compared the figures with the rows that pair-rel-4 had written into the
+clone's ``runs/signoff.csv``, which are the rows committed with this record.
+Release 1.2 is therefore signed off at both levels by one clean ``make
+signoff``, and its release bars pass at both levels on the same builds.

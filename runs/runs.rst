@@ -46,6 +46,7 @@ timing-1  working tree  6_final, GDS     +70.5     0      +16.9    n/a       0  
 rel-1     7294b5e       6_final, GDS     +93.3     0      +11.6    n/a       n/a   n/a        n/a
 rel-2     cad75a2       6_final, GDS     +88.8     0      +11.6    n/a       0     7,615      56,275
 rel-3     8520cb3       6_final, GDS     +88.8     0      +11.6    n/a       0     7,615      56,275
+rel-4     228a4be       6_final, GDS     +88.8     0      +11.6    n/a       0     7,615      56,275
 ========= ============= ================ ========= ====== ======== ========= ===== ========== ======
 
 Cells of synth-1 are all standard cells of the netlist. Cells of place-4
@@ -99,7 +100,7 @@ b8c2059 (``make_signoff.rst``, section 4), whose 1.1 sign-off had not
 finished when the work stopped. Both ended SIGNOFF PASS with the figures of full-10
 and pair-8.
 
-Rel-1 to rel-3 are release 1.2, the 1.0 flow in the variant ``rel_1_2``
+Rel-1 to rel-4 are release 1.2, the 1.0 flow in the variant ``rel_1_2``
 on the patched copy (``release_1_2.rst``). Rel-1 was built from the files
 of 7294b5e on an earlier machine, whose build is gone; its figures are the
 flow's final reports. Rel-2 was built by one ``make -j3 signoff`` in a clean
@@ -108,6 +109,10 @@ timing, area and router markers are sign-off's, its cells the Vt script's
 count. Rel-3 was built the same way from a clean clone of 8520cb3, after
 the machine was replaced, in two hours while other runs shared the machine,
 and repeats rel-2 in every column (``release_1_2.rst``, section 4).
+Rel-4 and the top pair-rel-4 were built by one clean ``make -j3 signoff``
+of 228a4be with nothing but release sign-off runs beside it, in 1 hour 43
+minutes from the start to the block's views, and repeat rel-3 in every
+column; that run signed off both levels (``release_1_2.rst``, section 5).
 
 Eco-1 and eco-2 are the release 1.1 ECO on full-10's routed database,
 built in the working tree in the flow variant ``eco_1_1`` (``eco_1_1.rst``).

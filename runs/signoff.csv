@@ -76,3 +76,19 @@ dpin_pair_1_1,setup_slack_ns,0.069592
 dpin_pair_1_1,synth_cells,3591
 dpin_pair_1_1,timed_endpoints,4302
 dpin_pair_1_1,wire_length_um,32922.3
+dpin_pair_1_2,bench_in_bytes_per_cycle,16
+dpin_pair_1_2,bench_out_bytes_per_cycle,16
+dpin_pair_1_2,cell_area_um2,593.975
+dpin_pair_1_2,core_area_um2,54072.4
+dpin_pair_1_2,die_area_um2,55081.8
+dpin_pair_1_2,excepted_endpoints,540
+dpin_pair_1_2,exceptions,24
+dpin_pair_1_2,hold_slack_ns,0.015465
+dpin_pair_1_2,max_delays_ns,0.943
+dpin_pair_1_2,multicycles,3
+dpin_pair_1_2,period_ns,0.943
+dpin_pair_1_2,power_mw,231.763
+dpin_pair_1_2,setup_slack_ns,0.051219
+dpin_pair_1_2,synth_cells,3591
+dpin_pair_1_2,timed_endpoints,4302
+dpin_pair_1_2,wire_length_um,32946

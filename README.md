@@ -21,7 +21,7 @@ Releases 1.1 and 1.1.1 were ECOs on routed databases. Their stages
 (`eco/eco.mk`, `eco/timing.mk`) stay in the tree, outside the build and CI,
 and run at commit ce71f43.
 
-![dpin_adapter 1.2, routed, M2 to M7, regions and macros labelled (run rel-2, whose layout rel-3 repeats; drawn by flow/dpin_adapter/routed_image.py)](runs/routed_small.png)
+![dpin_adapter 1.2, routed, M2 to M7, regions and macros labelled (run rel-2, whose layout rel-3 and rel-4 repeat; drawn by flow/dpin_adapter/routed_image.py)](runs/routed_small.png)
 
 ## Test command
 
@@ -58,44 +58,41 @@ VERSION=1.2 RUN=NAME` builds the 1.2 hand-off package under
 
 Each of the eight cases of release 1.2 has a run in the testbench that
 fails on release 1.1 with its own miss (`make release-cases`) and passes on
-1.2 (`runs/release_1_2.rst`, section 2). Block run rel-3 and top run
-pair-rel-3 were built by one `make -j3 signoff NUM_CORES=8` in a clean clone
-of commit 8520cb3 with an empty build folder, started at 18:09:51 on
-2026-12-22 (`runs/release_1_2.rst`, section 4). Rel-3 repeats rel-2 of the
-earlier clean run in every figure below. Commit 473142a then added two
-checks to the interrupt case and ran the function sign-off in two CI
-lanes; it changes no RTL, flow or constraint, so the layout stands.
-`signoff run --release` ran on the layouts of rel-3 and pair-rel-3 with the
-sources of 473142a, so its function checks include the new bench.
+1.2 (`runs/release_1_2.rst`, section 2). Block run rel-4 and top run
+pair-rel-4 were built by one `make -k -j3 signoff NUM_CORES=8
+SIGNOFF_CORES=10` in a clean clone of commit 228a4be with an empty build
+folder, from 02:33 to 05:58 on 2026-12-23, exit status 0
+(`runs/release_1_2.rst`, section 5). It signed off both levels and ran the
+measurement scripts and flat timing. Rel-4 repeats rel-2 and rel-3 of the
+earlier clean runs in every figure below. The commits after 228a4be change
+documents and run records only.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
 | Each case fails on 1.1 and passes on 1.2 | 8 of 8 | 8 of 8 fail on 1.1 with their own miss; all 22 bench runs pass on 1.2 | `make release-cases`, `make release-bench`, commit 473142a | met |
-| Function sign-off, both levels (`lock`, `design`, `bench`, `coverage`, `mutants`) | PASS | PASS at both levels; mutants block 29 of 30 (control 18 of 20), top 28 of 30 (control 20 of 20) | CI, clean clone of 473142a | met |
-| Placed utilization | 52% +- 2 points | 53.64% | `scripts/utilization`, rel-3 | met |
-| Block sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`bench` 16.0 / 16.0 bytes per cycle; setup +88.8 ps at SS, hold +11.6 ps at FF, estimate) | rel-3 | met |
-| Insertion delay / skew, `core_clk`, SS | at most 350 / 80 ps | 305.7 / 43.9 ps | `scripts/clock_table`, rel-3 | met |
-| Insertion delay, `cfg_clk` / `rx_clk`, SS | at most 420 / 350 ps | 316.7 / 154.5 ps | `scripts/clock_table`, rel-3 | met |
-| `core_clk` flops behind a regional gate | at least 85% | 99.58% (6,194 of 6,220) | `scripts/gating_share`, rel-3 | met |
-| SLVT share of cells | at most 32% | 24.23% of 56,275 | `scripts/vt_mix`, rel-3 | met |
-| Clock, hold and repair cells, block | at most 9,000 | 8,548 | `scripts/macro_hold`, rel-3 | met |
-| Scan chains flushed, four-state reset, latency | every chain, none unknown, 9 cycles | 20 of 20, none, 7 | measurement scripts, rel-3 | met |
-| Idle-stream power, one stream of four | not set | 65.4 mW against 105.7 mW with four, 38.1% less, at TT (estimate) | `scripts/idle_power`, rel-3 | measured |
-| Packet counter proof of the 1.2 copy | PASS, and FAIL on 1.0 | PASS (`eco`, `eco_cover`); the 1.0 RTL fails (`release_1_0` FAIL as required) | `scripts/packet_count_proof.sh --src`, in the clean run | met |
-| Top sign-off | SIGNOFF PASS | still running when this commit was made: 25 checks had passed (among them `equiv`, `lvs`, `rtl`, `slack`, `routing`, `macros`) and none had failed | pair-rel-3 | open |
-| Flat setup / hold, both modes | no miss, no unconstrained endpoint | not reached: `make signoff` runs it after the top's sign-off | `scripts/flat_timing`, rel-3 and pair-rel-3 | open |
-| One clean `make signoff` with 1.2 | SIGNOFF PASS at both levels, every script passes | block SIGNOFF PASS (28 passed) and every measurement script passed, the proof included; the top's sign-off and flat timing still running | clean clone of 8520cb3 | open |
-| Release bars | `signoff run --release` passes | block: SIGNOFF PASS, 29 passed, `record` included (mutants 29 of 30, control 18 of 20); top: still running, 25 checks passed and none failed | rel-3, pair-rel-3 with the sources of 473142a | met for the block, open for the top |
-| Hand-off package 1.2 | built | built by `make handoff VERSION=1.2 RUN=rel-3` in the clean clone: both SDC checks and the pin check pass, 14 files (`doc/release_notes.rst`, section 2.3) | rel-3 | met |
+| Function sign-off, both levels (`lock`, `design`, `bench`, `coverage`, `mutants`) | PASS | PASS at both levels; mutants block 29 of 30 (control 18 of 20), top 28 of 30 (control 20 of 20) | CI of 473142a; sign-off of rel-4 and pair-rel-4 | met |
+| Input / output throughput | at least 16.0 bytes per cycle | 16.0 / 16.0 at LEN 252, one stream owning slots 1 to 63 (saturation run); at the UHBR20 rate no MTP dropped at LEN 64 to 12 in steps of 4 (LEN 16, whose port rate of 8 bytes a cycle is below the input, left out), and 50 of 50 cycles carried a beat from a backlog of LEN 12 packets (`short_rate` case) | sign-off `bench`, rel-4 | met |
+| Placed utilization | 52% +- 2 points | 53.64% | `scripts/utilization`, rel-4 | met |
+| Block sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (setup +88.8 ps at SS, hold +11.6 ps at FF, estimate) | rel-4 | met |
+| Insertion delay / skew, `core_clk`, SS | at most 350 / 80 ps | 305.7 / 43.9 ps | `scripts/clock_table`, rel-4 | met |
+| Insertion delay, `cfg_clk` / `rx_clk`, SS | at most 420 / 350 ps | 316.7 / 154.5 ps | `scripts/clock_table`, rel-4 | met |
+| `core_clk` flops behind a regional gate | at least 85% | 99.58% (6,194 of 6,220) | `scripts/gating_share`, rel-4 | met |
+| SLVT share of cells | at most 32% | 24.23% of 56,275 | `scripts/vt_mix`, rel-4 | met |
+| Clock, hold and repair cells, block | at most 9,000 | 8,548 | `scripts/macro_hold`, rel-4 | met |
+| Scan chains flushed, four-state reset, latency | every chain, none unknown, 9 cycles | 20 of 20, none, 7 | measurement scripts, rel-4 | met |
+| Idle-stream power, one stream of four | not set | 65.4 mW against 105.7 mW with four, 38.1% less, at TT (estimate) | `scripts/idle_power`, rel-4 | measured |
+| Packet counter proof of the 1.2 copy | PASS, and FAIL on 1.0 | PASS (`eco`, `eco_cover`); the 1.0 RTL fails (`release_1_0` FAIL as required) | `scripts/packet_count_proof.sh --src`, clean run of 228a4be | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (setup +51.2 ps at SS, hold +15.5 ps at FF, 231.8 mW, estimate) | pair-rel-4 | met |
+| Flat setup / hold, both modes | no miss, no unconstrained endpoint | func +51.3 ps (SS) / +11.6 ps (FF), shift +760.4 ps / +11.6 ps, no unconstrained endpoint (estimate) | `scripts/flat_timing`, rel-4 and pair-rel-4 | met |
+| One clean `make signoff` with 1.2 | SIGNOFF PASS at both levels, every script passes | SIGNOFF PASS at both levels, every measurement script and the proof passed, flat timing passed, exit 0 | clean clone of 228a4be | met |
+| Release bars | `signoff run --release` passes | SIGNOFF PASS, 29 passed / SIGNOFF PASS, 30 passed, `record` included at both levels | rel-4, pair-rel-4, in the clean clone | met |
+| Hand-off package 1.2 | built | built by `make handoff VERSION=1.2 RUN=rel-4` in the clean clone: both SDC checks and the pin check pass, 14 files (`doc/release_notes.rst`, section 2.3) | rel-4 | met |
 
-Release 1.2 is signed off at the block but not yet at the top: the top's
-sign-off, its release bars and flat timing of 1.2 had not ended when this
-commit was made. An integrator should plan on 1.2, whose package is built,
-and take it once the top's sign-off and flat timing have passed. Release
-1.1 is signed off at both levels, but its descrambler steps a Fibonacci
-register where the datasheet (section 3.3) gives the Galois register of
-DisplayPort 2.1, so it cannot receive a standard source, and it carries the
-other seven defects above.
+Release 1.2 is signed off at both levels and its package is built, so an
+integrator takes 1.2. Release 1.1 is signed off at both levels, but its
+descrambler steps a Fibonacci register where the datasheet (section 3.3)
+gives the Galois register of DisplayPort 2.1, so it cannot receive a
+standard source, and it carries the other seven defects above.
 
 ## Release 1.1.1, stopped
 
@@ -197,23 +194,22 @@ block with 4 streams holds 47,555 cells (place-v2), the nearest to the
 
 ## Status
 
-Release 1.2 is signed off at the block: rel-3 ended `SIGNOFF PASS
-dpin_adapter_1_2: 28 passed` in the clean `make -j3 signoff` of 8520cb3,
-every measurement script passed on it, and `signoff run --release` on rel-3
-with the sources of 473142a ended `SIGNOFF PASS dpin_adapter_1_2: 29
-passed`. The hand-off package of rel-3 is built. Open for 1.2: the top's
-sign-off of pair-rel-3 in the clean run and its release bars were still
-running when this commit was made (25 and 25 checks passed, none failed),
-and flat timing of 1.2, which `make signoff` runs after the top's sign-off,
-had not started. So the one clean `make signoff` that passes at both levels
-is not yet shown.
+Release 1.2 is signed off at both levels. The one clean `make -k -j3
+signoff` of 228a4be built rel-4 and pair-rel-4 from the RTL and ended
+`SIGNOFF PASS dpin_adapter_1_2: 28 passed` and `SIGNOFF PASS dpin_pair_1_2:
+29 passed`; every measurement script and the counter proof passed, and flat
+timing passed in both modes at SS and FF (`runs/release_1_2.rst`, section
+5). The top's run wrote the first 1.2 top rows of `runs/signoff.csv`.
+`signoff run --release` then passed on both levels on the same builds (29
+and 30 passed, `record` included). The hand-off package of rel-4 is built.
+`signoff/pending` holds the two rows of 1.1 and 1.1.1 and none of 1.2.
 
 Weaknesses of 1.2:
 
-- The block's mutants run of 473142a's bench (CI) caught 29 of 30 (control
-  18 of 20). Survivor 13 (the ingress gate's test enable held at 1) is
-  caught since the interrupt case clears a counter and IRQ with the gate
-  closed. Survivors 21 and 99 (reset constants of the packet buffer's
+- The block's mutants run caught 29 of 30 (control 18 of 20), in CI of
+  473142a and in the sign-off of rel-4. Survivor 13 (the ingress gate's
+  test enable held at 1) is caught since the interrupt case clears a
+  counter and IRQ with the gate closed. Survivors 21 and 99 (reset constants of the packet buffer's
   `descriptor_last`) and 105 (`u_packetizer.fetch_read` held at 1) change
   only port values that the interface leaves undefined: a probe by hand
   over 203,197 moved beats found 105 only in bytes above `pkt_bytes` of
@@ -221,12 +217,11 @@ Weaknesses of 1.2:
   section 3). They have no better test.
 - The top's mutants run caught 28 of 30 (control 20 of 20). Its survivors
   23 and 28 are clear addresses of a stream buffer's drop mask, whose reset
-  value every line write overwrites, as in 1.0.
+  value every line write overwrites, as in 1.0. They were not probed at
+  the ports in 1.2.
 - The DisplayPort 2.1 standard is not on this machine, so the descrambler's
   register and key bytes come from the polynomial and seeds that the
   datasheet gives and were not checked against the standard's text.
-- The clean run's block sign-off used the bench of 8520cb3, which did not
-  yet catch survivor 13. The release bars were run with 473142a's bench.
 
 Release 1.1 is signed off at both levels. The one `make signoff` from a
 clean checkout of ed5ea2f built 1.0 from the RTL and signed it off again
