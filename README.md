@@ -30,20 +30,18 @@ make test
 ```
 
 `.ci/run` installs what is missing on a fresh machine and calls this
-command, which follows release 1.2 in ten steps and four lanes. It makes
-the patched copy, then lints it, runs its testbench (22 runs), takes the
-1.2 block through global placement, holds the placed block to the
-floorplan and scan rules and runs `signoff --early` on it, synthesizes the
-1.2 top and runs `--early` on its netlist; beside that, two lanes run
-`lock`, `design`, `bench`, `coverage` and `mutants` of the 1.2 block and of
-the 1.2 top, and the proof of the 32-bit packet counter. By default the
-flow takes eight threads and each sign-off run three. In a clean clone of
-commit 473142a, with an empty HOME, the flow at four threads and each
-sign-off run at two, and at the lowest priority (`nice 19`) beside a clean
-`make -j3 signoff` and a release sign-off run, `.ci/run` passed all ten
-steps in 57 minutes 52 seconds on this machine; the two function sign-off
-runs took 53 and 58 minutes side by side. That is over the 20 minutes
-aimed at, and within the 180 allowed. It was not timed on an idle machine.
+command, which follows release 1.2 in ten steps and four lanes. It makes the
+patched copy, then lints it, runs its testbench (22 runs), takes the 1.2
+block through global placement, holds the placed block to the floorplan and
+scan rules and runs `signoff --early` on it, synthesizes the 1.2 top and
+runs `--early` on its netlist; beside that, two lanes run `lock`, `design`,
+`bench`, `coverage` and `mutants` of the 1.2 block and of the 1.2 top, and
+the proof of the 32-bit packet counter. By default the flow takes eight
+threads and each sign-off run three. In a clean clone of commit ca5e71e,
+with an empty HOME and these defaults, on an otherwise idle machine,
+`.ci/run` passed all ten steps in 2,718 s (45 minutes); the two function
+sign-off runs took 2,586 and 2,715 s side by side. That is over the 20
+minutes aimed at, and within the 180 allowed.
 
 `make signoff` builds release 1.2 from a clean checkout: the patched copy,
 the block to GDS and its views, the top to GDS, the full sign-off of both
